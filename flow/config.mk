@@ -3,7 +3,7 @@
 export PLATFORM = asap7
 export DESIGN_NAME = misti_fec
 export DESIGN_NICKNAME = misti_fec
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang

@@ -108,9 +108,13 @@ reason = "command and response words are held from request to acknowledge, and r
 
 # Supply from the bumps: a 50 um grid from (25, 25) um, VDD where column plus row is even.
 # Each bump feeds its own net's M9 strap 4 um to its side, at three points under the pad.
-# Every SRAM counts as enabled, at the specification's estimate.
+# Every SRAM counts as enabled, at the specification's estimate. Full load is the workload run's
+# window with both directions saturated, two errors in every codeword and the transmitter replaying.
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 2.0
 sources.VDD = [
