@@ -565,6 +565,12 @@ Signals use M1 to M7. A third of the M7 tracks is reserved for routes between ne
 as vertical blockages, 6.4 um (100 tracks at the 64 nm pitch) of every 19.2 um, aligned to the
 track grid. They carry neither signal nor supply. M8 and M9 carry only power.
 
+Global routing gives M2 and M3 less room than the layers above (a capacity adjustment of 0.5 on
+M2, 0.4 on M3 and 0.15 on M4 to M7, against the platform's 0.25 everywhere). With the flat
+setting the two pin layers carried 36% of their tracks and M5 to M7 at most 13%, and the detailed
+router's first pass left almost all of its markers on M2 and M3. The new setting moves about a
+quarter of the M2 demand and a seventh of the M3 demand to M4 and M5, at the same wire length.
+
 The grid has M1 and M2 rails on every row, M5 and M6 straps across the core (M5 also over the
 macros, whose supply pins are on M4), M7 straps between the reserved stripes, and wide M8 and M9
 straps under the bumps. Bumps sit on a 50 um pitch over the block as a VDD and VSS checkerboard,

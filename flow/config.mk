@@ -82,6 +82,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
