@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/misti_fec/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/misti_fec/base/6_final.odb"
 gds = "build/flow/results/asap7/misti_fec/base/6_final.gds"
 
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 16 bits wide, so the byte offset and the upper half of write data are ignored, as the interface's APB port and register tables state"
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
@@ -98,13 +106,19 @@ reason = "held by the tester for the whole of a mode"
 # Synthesis names each register after the output that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.u_apb_slave.request$*", "u_regfile.u_link_registers.acknowledge$*", "u_regfile.u_link_registers.ready$*"]
+from = ["u_regfile.u_apb_slave.request", "u_regfile.u_link_registers.acknowledge", "u_regfile.u_link_registers.ready"]
 reason = "request, acknowledge and link-ready levels of the four-phase handshake, each through misti_sync_bit"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.u_apb_slave.command_*", "u_regfile.u_link_registers.response_data$*"]
+from = ["u_regfile.u_apb_slave.command_*", "u_regfile.u_link_registers.response_data"]
 reason = "command and response words are held from request to acknowledge, and read only behind the synchronized request or acknowledge"
+
+# APB reset state into the link domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.second_q"]
+reason = "the APB domain's released reset, a level, through misti_sync_bit into the link domain, where it clears the link tag when both domains were reset"
 
 # Supply from the bumps: a 50 um grid from (25, 25) um, VDD where column plus row is even.
 # Each bump feeds its own net's M9 strap 4 um to its side, at three points under the pad.
