@@ -13,6 +13,11 @@ flits are recovered by go-back-N replay. The block is laid out flat in ASAP7 as 
 The ports and registers, and what happens when requests meet, are specified in the Misti-FEC
 interface document. This document describes how the block works and how it is built.
 
+The RTL is frozen at commit ``f02dcc3``, together with the testbench and ``design.json``. The
+gate-level runs of the bench, equivalence, the RTL match, structure and crossings passed on the
+globally routed netlist of that RTL before the freeze. From here on an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
+
 Flit format and codes
 =====================
 
@@ -689,6 +694,74 @@ samples at edge 2, and the read data is compared and the sticky fail updated at 
 refused unless ``link_enable`` is 0, the link is DOWN, nothing is outstanding and the receive
 buffer is empty. After a run the macros hold junk, which is why the link initializes again when
 enabled.
+
+Hand-off views
+==============
+
+The level above takes the block as the views below. ``make views`` writes them into
+``build/views/`` from the routed database (``6_final.odb``), with every openroad session on at
+most four threads, and fails if any view is missing or empty. ``VIEWS_STAGE`` names an earlier
+database for trying the scripts (``make views VIEWS_STAGE=4_cts``). The target then fails on
+GDS and SPEF, which exist only once the block is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 43 15
+
+   * - view
+     - file
+     - how it is made
+     - corner
+   * - layout
+     - ``misti_fec.gds``
+     - the flow's ``6_final.gds``, copied
+     - all
+   * - abstract
+     - ``misti_fec.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the M7 obstruction cut around the
+       reserved stripes
+     - all
+   * - netlist
+     - ``misti_fec.v``
+     - ``write_verilog`` without taps, fill and decaps
+     - all
+   * - netlist with supplies
+     - ``misti_fec_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS
+     - all
+   * - timing model
+     - ``misti_fec_slow.lib``, ``misti_fec_fast.lib``, ``misti_fec_typical.lib``
+     - ``write_timing_model``, one session for each corner, from the ``func`` constraints
+       without ``set_driving_cell``
+     - SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
+   * - parasitics
+     - ``misti_fec_slow.spef``, ``misti_fec_fast.spef``, ``misti_fec_typical.spef``
+     - OpenRCX with the kit's extraction rules, in the same sessions
+     - one RC for all three
+   * - constraints
+     - ``misti_fec_func.sdc``, ``misti_fec_shift.sdc``, ``misti_fec_bist.sdc``
+     - ``write_sdc`` after the mode's constraints are read with the slow and fast corners
+       loaded
+     - all
+
+The abstract obstructs every layer that the block uses over its whole area, except the reserved
+M7 stripes (see `Routing and power grid`_), which stay open so that routes between neighbouring
+ports can cross the block. The signal pins are on M4 at the edges and the supplies on the M9
+straps.
+
+Each timing model is written with only its own corner loaded, because with several corners in
+one session the fast model takes the slow clock-to-output and would hide hold misses at the
+level above. The models describe the functional mode, and they are written without driving
+cells because ``write_timing_model`` adds the clock port's driving cell to every arc. On the
+database after the clock tree, the BUFx2 on ``link_clk`` lengthened the slow model's
+clock-to-output arcs on the link ports by 82 to 87 ps and their hold constraints by up to 80 ps.
+
+The kit has a single set of extraction rules, so the three SPEF files carry the same RC and the
+corners differ only in their cell libraries. The SDC files are the mode constraints as the tool
+read them, with the sources inlined and the port budgets resolved. Each budget names the clock
+pin of the register nearest the mean clock arrival as ``-reference_pin`` (see
+`Clocks and constraints`_), so a file fits only the netlist it was written with. Times are in ps
+and loads in fF.
 
 Sizes and margins
 =================

@@ -16,6 +16,9 @@ under the fabric receive pins in the north-east, the reserved third of M7 hatche
 and global routing has no overflow, with setup and hold met on estimated parasitics. Detailed
 routing, GDS and the full sign-off run are the next work (see [Open items](#open-items)).
 
+**RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+
 ## Targets
 
 | target | limit | measured | from |
@@ -23,7 +26,7 @@ routing, GDS and the full sign-off run are the next work (see [Open items](#open
 | link clock | 1.0 GHz at SS, all modes and corners | +1.5 ps worst setup and +9.9 ps hold in func and bist after the tree, placement parasitics; not yet routed | run `k2-cts-skew`, `59c617f` |
 | receive latency | at most 11 cycles | 10 cycles | bench `workload`, `6e44ec0` |
 | throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, `6e44ec0` |
-| bench | twelve runs pass; mutants 29 of 30 and 18 of 20 caught | 100% of lines, 99.7% of branches covered (not yet held in CI) | `signoff run --only lock,design,bench,mutants,coverage`, `f02dcc3` |
+| bench | twelve runs pass; mutants 29 of 30 and 18 of 20 caught | 100% of lines, 99.7% of branches covered, held in CI | `signoff run --only lock,design,bench,mutants,coverage`, `f02dcc3` |
 | cells | planned size, ceiling 120,000 | 63,772 synthesized (66,433 with four solvers) | runs `k2-synth`, `k4-synth` |
 | SLVT share | at most 32% of instances | 8.64% (5,506 of 63,760) on the synthesized netlist | `scripts/check_slvt.tcl`, netlist of `06b6c95` |
 | clock gating | at least 90% of flops | 94.1% (8,622 of 9,165) on the synthesized netlist | `scripts/check_clock_gating.tcl`, netlist of `06b6c95` |
@@ -42,7 +45,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), KLayout, Python 3,
 
 The test command, which CI runs through `.ci/run`:
 
-    signoff run signoff/misti_fec.toml --only lock,design,bench,mutants
+    signoff run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage
 
 `.ci/run` then runs the flow through global placement with its checks (`make ci-flow`): an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
