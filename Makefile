@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place legal cts route final model check-flow check-floorplan ci-flow \
-  early scan views signoff image clean
+  early scan views signoff image image-routed clean
 
 # Flow stages
 synth:
@@ -56,6 +56,11 @@ ci-flow: check-flow check-floorplan early
 image: place
 	$(ORFS) run RUN_SCRIPT=scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
+# Routed block from its GDS
+PYTHON_EXE ?= python3
+image-routed: final
+	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds $(WORK)/reports/asap7/misti_fec/base/routed.png
+
 # Own checks of the targets that signoff does not measure
 include mk/own_checks.mk
 
@@ -70,9 +75,33 @@ scan: place
 	@test -s $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt
 	@sed -n '1,/^$$/p' $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt
 
+# Hand-off views, from the final database unless VIEWS_STAGE names an earlier one (make views
+# VIEWS_STAGE=4_cts). GDS and SPEF come only from a routed stage, and the last step fails on any
+# view that is missing or empty. Every openroad session keeps to four threads.
+VIEWS_STAGE ?= 6_final
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS = slow fast typical
+VIEWS_MODES = func shift bist
+VIEWS_RUN = VIEWS_ODB=$(abspath $(RESULTS)/$(VIEWS_STAGE).odb) VIEWS_STAGE=$(VIEWS_STAGE) \
+  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_DIR)/work/func_model.sdc) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(VIEWS_DIR)/work DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 run
+
 views:
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC hand-off is not built yet" >&2
-	@exit 1
+	@test -s $(RESULTS)/$(VIEWS_STAGE).odb || { echo "views: no $(RESULTS)/$(VIEWS_STAGE).odb" >&2; exit 1; }
+	rm -f $(VIEWS_DIR)/misti_fec*
+	mkdir -p $(VIEWS_DIR)/work
+	tclsh flow/views/model_sdc.tcl constraints/func.sdc > $(VIEWS_DIR)/work/func_model.sdc
+	@$(VIEWS_RUN) RUN_SCRIPT=flow/views/layout.tcl RUN_LOG_NAME_STEM=layout
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=flow/views/corner.tcl RUN_LOG_NAME_STEM=$$corner || exit 1; \
+	done
+	@for mode in $(VIEWS_MODES); do \
+	  VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=flow/views/mode.tcl RUN_LOG_NAME_STEM=$$mode || exit 1; \
+	done
+	@if test -s $(RESULTS)/$(VIEWS_STAGE).gds; then cp $(RESULTS)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/misti_fec.gds; \
+	else echo "GDS: not written, the flow streams no $(RESULTS)/$(VIEWS_STAGE).gds"; fi
+	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)"
 
 signoff: final scan
 	$(SIGNOFF) run signoff/misti_fec.toml

@@ -746,14 +746,14 @@ GDS and SPEF, which exist only once the block is routed.
 
 The abstract obstructs every layer that the block uses over its whole area, except the reserved
 M7 stripes (see `Routing and power grid`_), which stay open so that routes between neighbouring
-ports can cross the block. The signal pins are on M4 at the edges and the supplies on the M9
-straps.
+ports can cross the block. The signal pins are on M4 and M5 at the edges and the supplies on the
+M9 straps.
 
 Each timing model is written with only its own corner loaded, because with several corners in
 one session the fast model takes the slow clock-to-output and would hide hold misses at the
 level above. The models describe the functional mode, and they are written without driving
 cells because ``write_timing_model`` adds the clock port's driving cell to every arc. On the
-database after the clock tree, the BUFx2 on ``link_clk`` lengthened the slow model's
+database after the clock tree, the BUFx2 drivers of the constraints lengthened the slow model's
 clock-to-output arcs on the link ports by 82 to 87 ps and their hold constraints by up to 80 ps.
 
 The kit has a single set of extraction rules, so the three SPEF files carry the same RC and the
