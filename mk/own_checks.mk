@@ -5,9 +5,10 @@ OWN_ODB ?= $(RESULTS)/6_final.odb
 OWN_SPEF ?= $(RESULTS)/6_final.spef
 OWN_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: own-checks check-slvt check-clock-gating check-sram-enables check-power-ratio four-state-sim
+.PHONY: own-checks check-slvt check-clock-gating check-sram-enables check-power-ratio four-state-sim \
+  scan-shift-sim
 
-own-checks: check-slvt check-clock-gating check-sram-enables check-power-ratio four-state-sim
+own-checks: check-slvt check-clock-gating check-sram-enables check-power-ratio four-state-sim scan-shift-sim
 
 check-slvt:
 	CHECK_DESIGN=$(OWN_ODB) $(OWN_OPENROAD) scripts/check_slvt.tcl
@@ -24,3 +25,6 @@ check-power-ratio:
 
 four-state-sim:
 	scripts/four_state_sim $(OWN_NETLIST)
+
+scan-shift-sim:
+	scripts/scan_shift_sim $(OWN_NETLIST) --chains $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt

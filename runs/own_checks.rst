@@ -35,6 +35,22 @@ copy of a database and are described here.
    * - ``scripts/check_floorplan``
      - the database before scan stitching
      - ``NOT CHECKED scan chains: not stitched``, counted as a failure, exit 1
+   * - ``scripts/scan_shift_sim``
+     - SE of chain 3's 500th flop tied low by a new TIELO cell (``tests/cases/scan_fault.py
+       --fault enable``)
+     - ``chain 3: 612 of 1197 bits wrong``, exit 1
+   * - ``scripts/scan_shift_sim``
+     - SI of chain 3's 500th flop moved to the scan net of chain 4's 500th flop
+       (``tests/cases/scan_fault.py --fault input``)
+     - ``chain 3 breaks after 499 flops``, ``chain 4 forks after 499 flops into 2 stages``,
+       ``1265 of 9161 scan flops on no chain``, exit 1
+   * - ``scripts/check_views``
+     - ``tests/cases/bad_views/`` (a LEF of another macro, an empty slow Liberty)
+     - ``misti_fec.lef ... no line matches '^MACRO misti_fec$'``, ``misti_fec_slow.lib empty``,
+       ``views: 13 of 13 missing or wrong``, exit 1
+   * - ``scripts/check_views``
+     - ``make views VIEWS_STAGE=4_cts``, a database with no GDS and no detailed routing
+     - GDS and the three SPEF files missing, ``views: 4 of 13 missing or wrong``, exit 1
    * - ``scripts/check_slvt.tcl``, ``scripts/check_clock_gating.tcl``, ``scripts/four_state_sim``
      - ``tests/cases/bad_netlist.v``
      - 100% SLVT, 0% gated flops, ``phy_tx_valid`` unknown in 200 of 200 cycles, exit 1 each
@@ -58,3 +74,45 @@ parasitics::
 
 On the synthesized netlist alone, without wires, the same runs give 17.7% and 37.4%. These are
 not sign-off figures: the final netlist with extracted parasitics has not been run.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim`` traces every chain of a netlist from its ``scan_in`` pin, through
+buffers and inverters, from SI to QN of each scan flop, to its ``scan_out`` pin. Every SDFH flop
+must be on exactly one chain, every chain must have one clock, and the trace must agree with the
+flow's chain list in clock, length, polarity and order. The netlist is then simulated in
+Verilator with ``test_mode`` and ``scan_en`` high and both clocks at the 100 MHz shift period of
+``constraints/shift.sdc``. All nine chains are shifted together with a pseudo-random sequence of
+twice the longest chain plus 64 bits, and ``scan_out`` must repeat ``scan_in`` exactly one chain
+length later, inverted when the chain has an odd number of inversions.
+
+The netlist written from the global-route database (``5_1_grt.odb``, clock tree built, chains
+reordered and timing repaired) passes in 93 s, 87 s of which is the Verilator build::
+
+    chain  ports                   clock     length  buffers  inversions  cycles  compared  mismatches
+        0  scan_in[0]>scan_out[0]  link_clk    1132       23    1132 even    2328      1196           0
+        1  scan_in[1]>scan_out[1]  link_clk    1131       34    1131 odd     2328      1197           0
+      ...
+        8  scan_in[8]>scan_out[8]  apb_clk      109       10     109 odd     2328      2219           0
+    PASS 9 chains, 9161 scan flops, each shifted 2328 cycles without a miss
+
+The same netlist with about 130,000 filler and decap cells placed in a copy of the database also
+passes, as does the netlist of the clock-tree database. The final routed netlist has not been
+run yet.
+
+With the SE of one flop tied low, that flop loads its functional input instead of its scan
+input. Here the input is the bit of ``staged_record_q[36]``, 60 places earlier on chain 3, so
+``scan_out`` follows ``scan_in`` exactly but 59 cycles early::
+
+    3  scan_in[3]>scan_out[3]  link_clk    1131       38    1131 odd     2328      1197         612
+    FAIL chain 3: 612 of 1197 bits wrong, the first on cycle 1131; scan_out agrees best with
+    scan_in 1072 cycles earlier, inverted (1256 of 1256 bits)
+
+Two other ways of simulating were tried first and dropped. Icarus with the kit's cell models
+took 9.4 minutes for 2,500 shift cycles. Verilator with the kit's sequential UDP tables ran in
+2 s, but with zero delays a flop behind a clock gate then saw the new value of its neighbour on
+the ungated clock, and a bit crossed chain 0 (1,132 flops) in 26 edges. The check therefore
+takes its flops and clock gates from the project's two-state models, as the power check does,
+whose nonblocking updates are safe for a clock tree of any depth, and the combinational cells
+from the kit.
