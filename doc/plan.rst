@@ -576,18 +576,32 @@ setting the two pin layers carried 36% of their tracks and M5 to M7 at most 13%,
 router's first pass left almost all of its markers on M2 and M3. The new setting moves about a
 quarter of the M2 demand and a seventh of the M3 demand to M4 and M5, at the same wire length.
 
-The grid has M1 and M2 rails on every row, M5 and M6 straps across the core (M5 also over the
-macros, whose supply pins are on M4), M7 straps between the reserved stripes, and wide M8 and M9
-straps under the bumps. Bumps sit on a 50 um pitch over the block as a VDD and VSS checkerboard,
-and the static drop analysis is fed at the bump sites.
+The grid has M1 and M2 rails on every row, M5 straps on a 5.4 um pitch and M6 straps on a
+2.7 um pitch across the core (M5 also over the macros, whose supply pins are on M4), four pairs
+of M7 straps in every 19.2 um period, two in each third that is not reserved, and a mesh of 2 um
+M8 and M9 straps. The mesh has a VDD and a VSS strap every 6.25 um (an eighth of the bump pitch)
+on both layers, placed so that every bump centre lies between a VDD and a VSS strap. Bumps sit
+on a 50 um pitch from (25, 25) um as a VDD and VSS checkerboard. Each is taken as a 16 um pad
+that lands on the three M9 straps of its own net under it, and the drop analysis is fed at five
+points along each of those straps (``scripts/bump_sources.py`` writes them into the sign-off
+configuration).
 
 The limit is 3% per rail at 1.25 times full-load power. Drop is linear in current, so the limit
 at full-load power is 3% / 1.25 = 2.4%. The block has no level above it inside this limit (the
-bumps sit directly on it), so all 2.4% is its own. We plan it as 0.6% for M8 and M9 with their
-vias, 1.0% for M5 to M7 and 0.8% for the M1 and M2 rails, a planned split that the first drop
-analysis will correct. Full load is both directions saturated with two symbol errors in every
-codeword and the transmitter replaying. For the drop analysis every macro counts as enabled
-(eight at 2.5 mW and four at 2.0 mW, 28 mW, an estimate).
+bumps sit directly on it), so all 2.4% is its own. Full load is both directions saturated with
+two symbol errors in every codeword and the transmitter replaying, which is the window of the
+bench's workload run between its full-load figures. Every macro counts as enabled with its
+Liberty power, which at full load is 2.85 mW for a replay macro and 5.54 mW for a receive macro.
+Both are above the specification's estimates (2.5 and 2.0 mW), so the analysis takes the larger
+figures and adds nothing on top. The macro models are stand-ins, so the drop is an estimate.
+
+The first grid had one pair of 1.6 um M8 and M9 straps under each bump row and column, one M7
+pair in each period and M6 on a 5.4 um pitch, fed at three points beside each bump. It dropped
+18.0% on VDD and 13.1% on VSS (run ``k2-signoff1``), far over the limit. Most of the drop was
+lateral, in the long M8 and M9 straps and in the sparse M7, with the worst points at the receive
+macros in the north-east corner, 65 to 80 um from the nearest VDD bump. The present grid was
+judged on the routed database of that run, with its straps replaced (run ``k2-grid``), before
+the block was built again with it.
 
 Clock tree
 ==========

@@ -1,4 +1,4 @@
-# Power grid: rails on M1 and M2, straps on M5 to M9, fed from a 50 um bump grid
+# Power grid: rails on M1 and M2, straps on M5 to M7, a mesh on M8 and M9 under the bumps
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,21 +17,33 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-# M7 pair in the first third of every 19.2 um period, clear of the reserved middle third
+# M7 in the two thirds of every 19.2 um period that are not reserved, two pairs in each
+# third, VDD first. The reserved middle third stays clear.
 set period $::env(M7_RESERVED_PERIOD_UM)
-set m7_offset [expr {fmod(1.6 - $core_left + 10 * $period, $period)}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $period -offset $m7_offset
+set third [expr {$period / 3.0}]
+foreach start [list 0.4 [expr {2 * $third + 0.4}]] {
+  foreach pair {0 1} {
+    set m7_offset [expr {fmod($start + 3.2 * $pair - $core_left + 10 * $period, $period)}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch $period -offset $m7_offset
+  }
+}
 
-# M8 and M9 pairs under each row and column of bumps, centred 4 um either side of the
-# bump, VDD first. Offsets count to the centre of the first strap.
-set pitch $::env(BUMP_PITCH_UM)
-set first_bump [expr {$pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch $pitch -starts_with POWER \
-  -offset [expr {$first_bump - 4.0 - $core_bottom}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $pitch -starts_with POWER \
-  -offset [expr {$first_bump - 4.0 - $core_left}]
+# M8 and M9 as a mesh of pairs every eighth of the bump pitch, at the widest strap the rules
+# allow (2 um), with the bumps centred between a VDD and a VSS strap. Each bump then lands on three straps
+# of its own net, and current spreads in both layers from the whole bump.
+set pitch [expr {$::env(BUMP_PITCH_UM) / 8.0}]
+set first_bump [expr {$::env(BUMP_PITCH_UM) / 2.0}]
+set die [$block getDieArea]
+set die_left [expr {double([$die xMin]) / $dbu}]
+set die_bottom [expr {double([$die yMin]) / $dbu}]
+set m8_offset [expr {fmod($first_bump - $pitch / 4.0 + $die_bottom - $core_bottom + 10 * $pitch, $pitch)}]
+set m9_offset [expr {fmod($first_bump - $pitch / 4.0 + $die_left - $core_left + 10 * $pitch, $pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$pitch / 2.0 - 2.0}] -pitch $pitch \
+  -starts_with POWER -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$pitch / 2.0 - 2.0}] -pitch $pitch \
+  -starts_with POWER -offset $m9_offset
 
 # Vias
 # The default V6 and V8 arrays break the spacing rules between cuts, so both get a wider

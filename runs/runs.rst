@@ -118,3 +118,53 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 15,866 markers after pass 0
      - n/a
      - k2_placement.rst
+   * - k2-flow
+     - f719b9a
+     - synthesis to clock tree from a clean build
+     - +1.5
+     - 0
+     - +9.9 after 3,968 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_route.rst
+   * - k2-grt2
+     - 6afe273
+     - global route, M2 and M3 given less room
+     - +0.1
+     - 0
+     - met after 154 more hold buffers
+     - 0
+     - n/a
+     - n/a
+     - k2_route.rst
+   * - k2-drt2
+     - 6afe273
+     - detailed route, fill, GDS (first grid)
+     - -6.1 (extracted)
+     - -6.1
+     - +1.3 (extracted)
+     - 0
+     - 0 router markers, DRC clean
+     - 11,023 cells, 53.1% with macros
+     - k2_route.rst
+   * - k2-signoff1
+     - ecca803
+     - full sign-off of k2-drt2
+     - -6.1
+     - -6.1
+     - +1.3
+     - 0
+     - 0
+     - 11,023 cells, 53.1% with macros
+     - k2_route.rst
+   * - k2-grid
+     - (working tree)
+     - candidate grids on the k2-drt2 database, drop only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_route.rst

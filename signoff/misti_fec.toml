@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/misti_fec/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/misti_fec/base/6_final.odb"
-gds = "build/flow/results/asap7/misti_fec/base/6_final.gds"
+odb = "build/flow/results/asap7/misti_fec/eco/6_final.odb"
+gds = "build/flow/results/asap7/misti_fec/eco/6_final.gds"
 
 # Inputs that the design does not read
 [[allow]]
@@ -120,30 +120,79 @@ scheme = "synchroniser"
 from = ["u_apb_reset_sync.second_q"]
 reason = "the APB domain's released reset, a level, through misti_sync_bit into the link domain, where it clears the link tag when both domains were reset"
 
-# Supply from the bumps: a 50 um grid from (25, 25) um, VDD where column plus row is even.
-# Each bump feeds its own net's M9 strap 4 um to its side, at three points under the pad.
-# Every SRAM counts as enabled, at the specification's estimate. Full load is the workload run's
-# window with both directions saturated, two errors in every codeword and the transmitter replaying.
+# Supply from the bumps: a 50 um grid from (25, 25) um, VDD where column plus row is even, each
+# bump a 16 um pad on the M9 straps of its own net. Full load is the workload run's window with
+# both directions saturated, two errors in every codeword and the transmitter replaying.
+# The macros' power is their Liberty's, with every macro enabled. At full load that is 2.85 mW
+# for each replay macro and 5.54 mW for each receive macro, above the specification's estimates
+# of 2.5 and 2.0 mW, so no macro_mw is added on top.
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeregfile_64x64 = 2.0
+# Written by scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 21.0, 19.0], ["M9", 21.0, 25.0], ["M9", 21.0, 31.0],
-  ["M9", 21.0, 119.0], ["M9", 21.0, 125.0], ["M9", 21.0, 131.0],
-  ["M9", 71.0, 69.0], ["M9", 71.0, 75.0], ["M9", 71.0, 81.0],
-  ["M9", 121.0, 19.0], ["M9", 121.0, 25.0], ["M9", 121.0, 31.0],
-  ["M9", 121.0, 119.0], ["M9", 121.0, 125.0], ["M9", 121.0, 131.0],
-  ["M9", 171.0, 69.0], ["M9", 171.0, 75.0], ["M9", 171.0, 81.0],
+  ["M9", 17.1875, 19.0], ["M9", 17.1875, 22.0], ["M9", 17.1875, 25.0],
+  ["M9", 17.1875, 28.0], ["M9", 17.1875, 31.0], ["M9", 23.4375, 19.0],
+  ["M9", 23.4375, 22.0], ["M9", 23.4375, 25.0], ["M9", 23.4375, 28.0],
+  ["M9", 23.4375, 31.0], ["M9", 29.6875, 19.0], ["M9", 29.6875, 22.0],
+  ["M9", 29.6875, 25.0], ["M9", 29.6875, 28.0], ["M9", 29.6875, 31.0],
+  ["M9", 17.1875, 119.0], ["M9", 17.1875, 122.0], ["M9", 17.1875, 125.0],
+  ["M9", 17.1875, 128.0], ["M9", 17.1875, 131.0], ["M9", 23.4375, 119.0],
+  ["M9", 23.4375, 122.0], ["M9", 23.4375, 125.0], ["M9", 23.4375, 128.0],
+  ["M9", 23.4375, 131.0], ["M9", 29.6875, 119.0], ["M9", 29.6875, 122.0],
+  ["M9", 29.6875, 125.0], ["M9", 29.6875, 128.0], ["M9", 29.6875, 131.0],
+  ["M9", 67.1875, 69.0], ["M9", 67.1875, 72.0], ["M9", 67.1875, 75.0],
+  ["M9", 67.1875, 78.0], ["M9", 67.1875, 81.0], ["M9", 73.4375, 69.0],
+  ["M9", 73.4375, 72.0], ["M9", 73.4375, 75.0], ["M9", 73.4375, 78.0],
+  ["M9", 73.4375, 81.0], ["M9", 79.6875, 69.0], ["M9", 79.6875, 72.0],
+  ["M9", 79.6875, 75.0], ["M9", 79.6875, 78.0], ["M9", 79.6875, 81.0],
+  ["M9", 117.1875, 19.0], ["M9", 117.1875, 22.0], ["M9", 117.1875, 25.0],
+  ["M9", 117.1875, 28.0], ["M9", 117.1875, 31.0], ["M9", 123.4375, 19.0],
+  ["M9", 123.4375, 22.0], ["M9", 123.4375, 25.0], ["M9", 123.4375, 28.0],
+  ["M9", 123.4375, 31.0], ["M9", 129.6875, 19.0], ["M9", 129.6875, 22.0],
+  ["M9", 129.6875, 25.0], ["M9", 129.6875, 28.0], ["M9", 129.6875, 31.0],
+  ["M9", 117.1875, 119.0], ["M9", 117.1875, 122.0], ["M9", 117.1875, 125.0],
+  ["M9", 117.1875, 128.0], ["M9", 117.1875, 131.0], ["M9", 123.4375, 119.0],
+  ["M9", 123.4375, 122.0], ["M9", 123.4375, 125.0], ["M9", 123.4375, 128.0],
+  ["M9", 123.4375, 131.0], ["M9", 129.6875, 119.0], ["M9", 129.6875, 122.0],
+  ["M9", 129.6875, 125.0], ["M9", 129.6875, 128.0], ["M9", 129.6875, 131.0],
+  ["M9", 167.1875, 69.0], ["M9", 167.1875, 72.0], ["M9", 167.1875, 75.0],
+  ["M9", 167.1875, 78.0], ["M9", 167.1875, 81.0], ["M9", 173.4375, 69.0],
+  ["M9", 173.4375, 72.0], ["M9", 173.4375, 75.0], ["M9", 173.4375, 78.0],
+  ["M9", 173.4375, 81.0], ["M9", 179.6875, 69.0], ["M9", 179.6875, 72.0],
+  ["M9", 179.6875, 75.0], ["M9", 179.6875, 78.0], ["M9", 179.6875, 81.0],
 ]
 sources.VSS = [
-  ["M9", 29.0, 69.0], ["M9", 29.0, 75.0], ["M9", 29.0, 81.0],
-  ["M9", 79.0, 19.0], ["M9", 79.0, 25.0], ["M9", 79.0, 31.0],
-  ["M9", 79.0, 119.0], ["M9", 79.0, 125.0], ["M9", 79.0, 131.0],
-  ["M9", 129.0, 69.0], ["M9", 129.0, 75.0], ["M9", 129.0, 81.0],
-  ["M9", 179.0, 19.0], ["M9", 179.0, 25.0], ["M9", 179.0, 31.0],
-  ["M9", 179.0, 119.0], ["M9", 179.0, 125.0], ["M9", 179.0, 131.0],
+  ["M9", 20.3125, 69.0], ["M9", 20.3125, 72.0], ["M9", 20.3125, 75.0],
+  ["M9", 20.3125, 78.0], ["M9", 20.3125, 81.0], ["M9", 26.5625, 69.0],
+  ["M9", 26.5625, 72.0], ["M9", 26.5625, 75.0], ["M9", 26.5625, 78.0],
+  ["M9", 26.5625, 81.0], ["M9", 32.8125, 69.0], ["M9", 32.8125, 72.0],
+  ["M9", 32.8125, 75.0], ["M9", 32.8125, 78.0], ["M9", 32.8125, 81.0],
+  ["M9", 70.3125, 19.0], ["M9", 70.3125, 22.0], ["M9", 70.3125, 25.0],
+  ["M9", 70.3125, 28.0], ["M9", 70.3125, 31.0], ["M9", 76.5625, 19.0],
+  ["M9", 76.5625, 22.0], ["M9", 76.5625, 25.0], ["M9", 76.5625, 28.0],
+  ["M9", 76.5625, 31.0], ["M9", 82.8125, 19.0], ["M9", 82.8125, 22.0],
+  ["M9", 82.8125, 25.0], ["M9", 82.8125, 28.0], ["M9", 82.8125, 31.0],
+  ["M9", 70.3125, 119.0], ["M9", 70.3125, 122.0], ["M9", 70.3125, 125.0],
+  ["M9", 70.3125, 128.0], ["M9", 70.3125, 131.0], ["M9", 76.5625, 119.0],
+  ["M9", 76.5625, 122.0], ["M9", 76.5625, 125.0], ["M9", 76.5625, 128.0],
+  ["M9", 76.5625, 131.0], ["M9", 82.8125, 119.0], ["M9", 82.8125, 122.0],
+  ["M9", 82.8125, 125.0], ["M9", 82.8125, 128.0], ["M9", 82.8125, 131.0],
+  ["M9", 120.3125, 69.0], ["M9", 120.3125, 72.0], ["M9", 120.3125, 75.0],
+  ["M9", 120.3125, 78.0], ["M9", 120.3125, 81.0], ["M9", 126.5625, 69.0],
+  ["M9", 126.5625, 72.0], ["M9", 126.5625, 75.0], ["M9", 126.5625, 78.0],
+  ["M9", 126.5625, 81.0], ["M9", 132.8125, 69.0], ["M9", 132.8125, 72.0],
+  ["M9", 132.8125, 75.0], ["M9", 132.8125, 78.0], ["M9", 132.8125, 81.0],
+  ["M9", 170.3125, 19.0], ["M9", 170.3125, 22.0], ["M9", 170.3125, 25.0],
+  ["M9", 170.3125, 28.0], ["M9", 170.3125, 31.0], ["M9", 176.5625, 19.0],
+  ["M9", 176.5625, 22.0], ["M9", 176.5625, 25.0], ["M9", 176.5625, 28.0],
+  ["M9", 176.5625, 31.0], ["M9", 182.8125, 19.0], ["M9", 182.8125, 22.0],
+  ["M9", 182.8125, 25.0], ["M9", 182.8125, 28.0], ["M9", 182.8125, 31.0],
+  ["M9", 170.3125, 119.0], ["M9", 170.3125, 122.0], ["M9", 170.3125, 125.0],
+  ["M9", 170.3125, 128.0], ["M9", 170.3125, 131.0], ["M9", 176.5625, 119.0],
+  ["M9", 176.5625, 122.0], ["M9", 176.5625, 125.0], ["M9", 176.5625, 128.0],
+  ["M9", 176.5625, 131.0], ["M9", 182.8125, 119.0], ["M9", 182.8125, 122.0],
+  ["M9", 182.8125, 125.0], ["M9", 182.8125, 128.0], ["M9", 182.8125, 131.0],
 ]
