@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place legal cts route final model check-flow check-floorplan ci-flow \
+.PHONY: synth floorplan place legal cts route final eco model check-flow check-floorplan ci-flow \
   early scan views signoff image image-routed clean
 
 # Flow stages
@@ -35,6 +35,19 @@ route:
 
 final:
 	$(ORFS) finish
+
+# ECO on the routed block, as a variant of its own: 6_final of the base run goes in, and the
+# variant's 6_final comes out with its own report, SPEF and GDS.
+ECO_RESULTS = $(WORK)/results/asap7/misti_fec/eco
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: flow/eco.tcl $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Checks on the placed design
 check-flow: place
@@ -58,8 +71,8 @@ image: place
 
 # Routed block from its GDS
 PYTHON_EXE ?= python3
-image-routed: final
-	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds $(WORK)/reports/asap7/misti_fec/base/routed.png
+image-routed: eco
+	$(PYTHON_EXE) scripts/routed_image.py $(ECO_RESULTS)/6_final.gds $(WORK)/reports/asap7/misti_fec/base/routed.png
 
 # Own checks of the targets that signoff does not measure
 include mk/own_checks.mk
@@ -75,20 +88,22 @@ scan: place
 	@test -s $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt
 	@sed -n '1,/^$$/p' $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt
 
-# Hand-off views, from the final database unless VIEWS_STAGE names an earlier one (make views
-# VIEWS_STAGE=4_cts). GDS and SPEF come only from a routed stage, and the last step fails on any
+# Hand-off views, from the database after the ECO unless VIEWS_RESULTS and VIEWS_STAGE name
+# another (make views VIEWS_RESULTS=build/flow/results/asap7/misti_fec/base VIEWS_STAGE=4_cts).
+# GDS and SPEF come only from a routed stage, and the last step fails on any
 # view that is missing or empty. Every openroad session keeps to four threads.
 VIEWS_STAGE ?= 6_final
+VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS = slow fast typical
 VIEWS_MODES = func shift bist
-VIEWS_RUN = VIEWS_ODB=$(abspath $(RESULTS)/$(VIEWS_STAGE).odb) VIEWS_STAGE=$(VIEWS_STAGE) \
+VIEWS_RUN = VIEWS_ODB=$(abspath $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb) VIEWS_STAGE=$(VIEWS_STAGE) \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_DIR)/work/func_model.sdc) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(VIEWS_DIR)/work DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 run
 
 views:
-	@test -s $(RESULTS)/$(VIEWS_STAGE).odb || { echo "views: no $(RESULTS)/$(VIEWS_STAGE).odb" >&2; exit 1; }
+	@test -s $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb || { echo "views: no $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb" >&2; exit 1; }
 	rm -f $(VIEWS_DIR)/misti_fec*
 	mkdir -p $(VIEWS_DIR)/work
 	tclsh flow/views/model_sdc.tcl constraints/func.sdc > $(VIEWS_DIR)/work/func_model.sdc
@@ -99,14 +114,15 @@ views:
 	@for mode in $(VIEWS_MODES); do \
 	  VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=flow/views/mode.tcl RUN_LOG_NAME_STEM=$$mode || exit 1; \
 	done
-	@if test -s $(RESULTS)/$(VIEWS_STAGE).gds; then cp $(RESULTS)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/misti_fec.gds; \
-	else echo "GDS: not written, the flow streams no $(RESULTS)/$(VIEWS_STAGE).gds"; fi
+	@if test -s $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds; then cp $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/misti_fec.gds; \
+	else echo "GDS: not written, the flow streams no $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds"; fi
 	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)"
 
-signoff: final scan
-	$(SIGNOFF) run signoff/misti_fec.toml
-	$(MAKE) own-checks
-	$(MAKE) views
+signoff: eco scan
+	$(SIGNOFF) run signoff/misti_fec.toml; status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports

@@ -603,6 +603,17 @@ macros in the north-east corner, 65 to 80 um from the nearest VDD bump. The pres
 judged on the routed database of that run, with its straps replaced (run ``k2-grid``), before
 the block was built again with it.
 
+ECO
+===
+
+Misses that only extracted parasitics show are repaired on the routed block by
+``flow/eco.tcl`` (``make eco``), as a flow variant of its own whose ``6_final`` database and GDS
+are the ones signed off. It reads the extraction of the routed block at both corners, repairs
+slew and capacitance with a 10% margin, setup with a 10 ps margin and hold with 5 ps, legalizes
+only the new and resized cells, takes up the wires of their nets and of the cells within 1 um of
+them, and routes again with the flow's settings. Where the router stops on a pin without an
+access point (DRT-1231), the script takes up the wires around that pin's flop and routes again.
+
 Clock tree
 ==========
 

@@ -1,8 +1,8 @@
-# Own checks of the targets that signoff does not measure, on the final views by default
+# Own checks of the targets that signoff does not measure, on the database after the ECO by default
 
-OWN_NETLIST ?= $(RESULTS)/6_final.v
-OWN_ODB ?= $(RESULTS)/6_final.odb
-OWN_SPEF ?= $(RESULTS)/6_final.spef
+OWN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+OWN_ODB ?= $(ECO_RESULTS)/6_final.odb
+OWN_SPEF ?= $(ECO_RESULTS)/6_final.spef
 OWN_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
 .PHONY: own-checks check-slvt check-clock-gating check-sram-enables check-power-ratio four-state-sim \
