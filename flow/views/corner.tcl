@@ -24,13 +24,8 @@ set block [ord::get_db_block]
 
 # Parasitics
 # The kit has one set of extraction rules, so every corner gets the same RC.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] routed.tcl]
+set routed [has_wires $block]
 if {$routed} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(RCX_RULES)

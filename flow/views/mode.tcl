@@ -18,13 +18,8 @@ set block [ord::get_db_block]
 # Parasitics
 # The port budgets count from the registers' mean clock arrival at both corners, so the
 # parasitics that the corner runs extracted are read before the constraints.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] routed.tcl]
+set routed [has_wires $block]
 if {$routed} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(VIEWS_DIR)/${design}_$corner.spef
