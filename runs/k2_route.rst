@@ -181,3 +181,88 @@ which alone brings idle to about 19.7%, still over the limit. Loading each 32-bi
 registers only when its value changes keeps their clocks still during the zero beats of null
 flits, an estimated 2 mW at idle, and needs an RTL change with a reason from this report. The
 miss stands in ``signoff/pending``.
+
+Second build with the new grid
+------------------------------
+
+Run ``k2-flow2``: floorplan to GDS with the grid of commit ``211aa9c``, from the same synthesized
+netlist, eight threads. The new M6 and M7 straps changed the routing estimate that placement
+reads, so the placement and tree differ from ``k2-flow``: the tree needed 2,224 hold buffers
+(3,968 before) and no late clock gate had to be moved up. Global route again had no overflow;
+worst setup +0.4 ps after repair, 135 more hold buffers. Detailed route took 62 minutes::
+
+    pass      0       1      2     3     4
+    markers   14,300  1,307  639   19    0
+
+Sign-off of this database (run ``k2-signoff2``, the sign-off configuration with the file paths
+of this build) failed on the same kinds of miss as ``k2-signoff1``, now much smaller, and the
+drop of VDD passed::
+
+    FAIL  slack        setup/func/SS: -0.001409 ns, u_tx_path.u_control.stage_kind_q[2] to
+                       u_tx_path.u_encoder.remainder_q[12]; 1 of 19263 endpoints miss
+    FAIL  electrical   slew/func/SS: 8 pins over, worst 0.3289 ns (at most 0.32);
+                       slew/func/FF: 28 pins over, worst prdata[7]/SE 0.3292 ns
+    FAIL  ir           drop/VSS: 2.5436 % (at most 2.4), 17.8 mV at clkbuf_leaf_4_link_clk (43.3, 70.7)
+
+The VSS hot spot sits on a cluster of BUFx16f leaf buffers of the clock tree, 18 um from the
+nearest VSS bump; the same spot read 2.24% on the first placement. The tree's buffer size is
+the next change for both this and idle power.
+
+ECO
+---
+
+``flow/eco.tcl`` reads the routed block with its extracted parasitics, repairs slew and
+capacitance with a 10% margin, setup with a 10 ps margin and hold with 5 ps, legalizes only the
+new and resized cells, takes up the wires of their nets and of every cell within 1 um, and
+routes again. On ``k2-flow2`` it changed 24 cells (19 slew buffers on 11 nets, 2 hold buffers,
+sizing and threshold swaps) and took up the wires of 902 nets.
+
+Two tool traps were met. The first ECO run, on ``k2-drt2``, was killed by the kernel when a
+second detailed route ran beside it (two routers need about 55 GB). The router then stopped
+twice with DRT-1231 on a scan-enable pin that no changed net reached
+(``staged_record_q[150]/SE`` and ``eval_crc_term[7]/SE``). Computing access points afresh did
+not help. The script now reads the pin from its log, takes up the wires of every net within
+1 um of that flop and routes again, which got past it on the second attempt.
+
+The retried route then ran its first pass over the whole block and ended it with 13,985 markers,
+about as many as the first pass of a full route (14,300), although only the wires of about 1,000
+nets had been taken up. Why the router treated the block as new was not found; computing all
+access points afresh before the route, which this run did for the first time, is the first
+suspect. The run was stopped there, 25 minutes in, so that the work could land, and the ECO has
+not produced a database yet. The sign-off figures in the README are therefore those of
+``k2-signoff2``, before the ECO.
+
+Report excerpts
+---------------
+
+Power of the three workloads on the final netlist of ``k2-flow2`` with its extracted SPEF, at
+the typical corner, from ``scripts/check_power_ratio`` (OpenROAD ``report_power``, W). The
+macros' power is their Liberty's and is left out of the ratios::
+
+    WORKLOAD idle
+    Sequential           2.275541e-03 1.620101e-04 2.570198e-05 2.463253e-03   4.7%
+    Combinational        9.855527e-04 1.060261e-03 5.557916e-05 2.101393e-03   4.0%
+    Clock                1.685045e-03 1.492053e-03 9.883896e-06 3.186982e-03   6.1%
+    Macro                4.305301e-02 0.000000e+00 1.546800e-03 4.459981e-02  85.2%
+    WORKLOAD partial
+    Sequential           3.678440e-03 5.045017e-04 2.571167e-05 4.208654e-03   7.1%
+    Combinational        2.857220e-03 3.316866e-03 4.952303e-05 6.223609e-03  10.6%
+    Clock                1.989713e-03 1.837583e-03 9.483996e-06 3.836780e-03   6.5%
+    Macro                4.310340e-02 0.000000e+00 1.546800e-03 4.465020e-02  75.8%
+    WORKLOAD full
+    Sequential           8.078146e-03 1.837507e-03 2.507627e-05 9.940729e-03  12.4%
+    Combinational        9.391533e-03 1.043352e-02 4.107652e-05 1.986613e-02  24.7%
+    Clock                2.874671e-03 2.857621e-03 8.812254e-06 5.741104e-03   7.1%
+    Macro                4.323574e-02 0.000000e+00 1.546800e-03 4.478254e-02  55.7%
+    FIGURE idle_power_pct 21.8
+    FIGURE partial_power_pct 40.1
+
+Static drop of ``k2-signoff2`` (sign-off's ``ir`` check, full-load window of the workload run,
+fed at the 90 bump points of each net)::
+
+    Net              : VDD                        Net              : VSS
+    Total power      : 8.04e-02 W                 Total power      : 8.04e-02 W
+    Supply voltage   : 7.00e-01 V                 Supply voltage   : 0.00e+00 V
+    Average IR drop  : 3.25e-03 V                 Average IR drop  : 2.40e-03 V
+    Worstcase IR drop: 1.52e-02 V                 Worstcase IR drop: 1.78e-02 V
+    Percentage drop  : 2.17 %                     Percentage drop  : 2.54 %

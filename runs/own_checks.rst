@@ -73,7 +73,9 @@ parasitics::
     full    28.009 mW
 
 On the synthesized netlist alone, without wires, the same runs give 17.7% and 37.4%. These are
-not sign-off figures: the final netlist with extracted parasitics has not been run.
+not sign-off figures. On the final netlist of run ``k2-flow2`` with its extracted SPEF, idle is
+21.8% and partial load 40.1% of full load (7.75, 14.27 and 35.55 mW), so idle misses its limit
+there; ``runs/k2_route.rst`` gives the breakdown.
 
 Scan shift simulation
 ---------------------
@@ -98,8 +100,8 @@ reordered and timing repaired) passes in 93 s, 87 s of which is the Verilator bu
     PASS 9 chains, 9161 scan flops, each shifted 2328 cycles without a miss
 
 The same netlist with about 130,000 filler and decap cells placed in a copy of the database also
-passes, as does the netlist of the clock-tree database. The final routed netlist has not been
-run yet.
+passes, as does the netlist of the clock-tree database. The final netlist of run ``k2-flow2``
+(routed, filled, before the ECO) passes in 96 s.
 
 With the SE of one flop tied low, that flop loads its functional input instead of its scan
 input. Here the input is the bit of ``staged_record_q[36]``, 60 places earlier on chain 3, so
