@@ -195,8 +195,9 @@ worst setup +0.4 ps after repair, 135 more hold buffers. Detailed route took 62 
     markers   14,300  1,307  639   19    0
 
 Sign-off of this database (run ``k2-signoff2``, the sign-off configuration with the file paths
-of this build) failed on the same kinds of miss as ``k2-signoff1``, now much smaller, and the
-drop of VDD passed::
+of this build, three cores, 61 minutes) passed 25 checks, DRC and LVS of the new grid, clocks,
+gate-level simulation and mutants among them, with hold at +4.3 ps. It failed on the same kinds
+of miss as ``k2-signoff1``, now much smaller, and the drop of VDD passed::
 
     FAIL  slack        setup/func/SS: -0.001409 ns, u_tx_path.u_control.stage_kind_q[2] to
                        u_tx_path.u_encoder.remainder_q[12]; 1 of 19263 endpoints miss

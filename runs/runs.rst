@@ -168,3 +168,33 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_route.rst
+   * - k2-flow2
+     - 211aa9c
+     - floorplan to GDS with the new grid
+     - +0.4 (global route)
+     - 0
+     - +10.0 after 2,359 hold buffers
+     - 0
+     - 0 router markers
+     - n/a
+     - k2_route.rst
+   * - k2-signoff2
+     - 211aa9c
+     - full sign-off of k2-flow2, before the ECO
+     - -1.4
+     - -1.4
+     - met
+     - 0
+     - 0 (DRC and LVS clean)
+     - 10,975 cells, 52.9% with macros
+     - k2_route.rst
+   * - k2-eco
+     - (working tree)
+     - ECO on k2-flow2 (not finished)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_route.rst

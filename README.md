@@ -7,14 +7,20 @@ two symbols per codeword on the receive side in a fixed 10-cycle pipeline, and r
 bad flits by go-back-N replay. It is implemented as one flat block, `misti_fec`, in the ASAP7
 kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
-![Placed misti_fec](doc/images/misti_fec_placed.png)
+![Routed misti_fec](doc/images/misti_fec_routed.png)
 
-Placed block, run `k2-place` (commit `8ad18b3`): replay macros in the north-west, receive macros
-under the fabric receive pins in the north-east, the reserved third of M7 hatched.
+Routed block, run `k2-flow2` (commit `211aa9c`), M2 to M9 drawn from the final GDS by
+`make image-routed`: replay macros in the north-west and receive macros in the north-east (the
+dark areas, since the macro models have no layout), with the M8 and M9 supply mesh drawn as
+outlines over the signal routing.
 
-**Status: not signed off.** The design is placed with scan stitched, its clock tree is built
-and global routing has no overflow, with setup and hold met on estimated parasitics. Detailed
-routing, GDS and the full sign-off run are the next work (see [Open items](#open-items)).
+**Status: not signed off.** The block is routed, filled and streamed to GDS, and the full sign-off
+(run `k2-signoff2`, before the ECO) passes every check but four, with small misses: one setup
+endpoint at -1.4 ps, slews of up to 0.329 ns against 0.32 ns on 8 pins at the slow corner and 28
+at the fast one, and a VSS drop of 2.54% against 2.4%. Idle power is 21.8% of full load against
+18%. Each miss stands in `signoff/pending` with its figure and is diagnosed in
+`runs/k2_route.rst`. The ECO that repairs the timing and slew misses (`make eco`) has not yet
+completed a run.
 
 **RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
@@ -23,25 +29,30 @@ a reason from a report, a review or a failing test, named in its commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| link clock | 1.0 GHz at SS, all modes and corners | +1.5 ps worst setup and +9.9 ps hold in func and bist after the tree, placement parasitics; not yet routed | run `k2-cts-skew`, `59c617f` |
-| receive latency | at most 11 cycles | 10 cycles | bench `workload`, `6e44ec0` |
-| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, `6e44ec0` |
-| bench | twelve runs pass; mutants 29 of 30 and 18 of 20 caught | 100% of lines, 99.7% of branches covered, held in CI | `signoff run --only lock,design,bench,mutants,coverage`, `f02dcc3` |
-| cells | planned size, ceiling 120,000 | 63,772 synthesized (66,433 with four solvers) | runs `k2-synth`, `k4-synth` |
-| SLVT share | at most 32% of instances | 8.64% (5,506 of 63,760) on the synthesized netlist | `scripts/check_slvt.tcl`, netlist of `06b6c95` |
-| clock gating | at least 90% of flops | 94.1% (8,622 of 9,165) on the synthesized netlist | `scripts/check_clock_gating.tcl`, netlist of `06b6c95` |
-| idle power | at most 18% of full load | 16.0% (4.47 of 28.0 mW standard-cell power), on the placed database with estimated parasitics; 17.7% on the synthesized netlist without wires | `scripts/check_power_ratio`, run `k2-place` |
-| partial-load power | at most 45% of full load | 36.4% (10.19 of 28.0 mW), same run; 37.4% without wires | `scripts/check_power_ratio`, run `k2-place` |
-| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, RTL of `6e44ec0` |
-| static IR drop | 2.4% at full load | not measured (not routed) | |
-| die area | 50% starting utilization | 219.56 x 158.22 um die, 51% utilization after placement with scan | run `k2-place` |
+| link clock | 1.0 GHz at SS, all modes, slow and fast corners | setup -1.4 ps at one endpoint in func and bist (19,263 endpoints, extracted parasitics); hold met; shift met | run `k2-signoff2`, `211aa9c` |
+| slew | Liberty limit 0.32 ns | 8 pins at SS and 28 at FF up to 0.329 ns | run `k2-signoff2` |
+| port registers | within 30 ps of the mean clock arrival | met (sign-off `clocks`) | run `k2-signoff2` |
+| receive latency | at most 11 cycles | 10 cycles | bench `workload`, `f02dcc3` |
+| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, `f02dcc3` |
+| bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.7% of branches; mutants 29 of 30 and 18 of 20 | run `k2-signoff2` |
+| cells | ceiling 120,000 | 63,760 synthesized, 74,004 placed without fill | run `k2-signoff2` |
+| SLVT share | at most 32% of instances | 3.77% | `scripts/check_slvt.tcl`, final netlist of `k2-flow2` |
+| clock gating | at least 90% of flops | 94.08% (8,622 of 9,165) | `scripts/check_clock_gating.tcl`, final netlist of `k2-flow2` |
+| idle power | at most 18% of full load | **21.8%** (7.75 of 35.55 mW standard-cell power, extracted parasitics) | `scripts/check_power_ratio`, final netlist of `k2-flow2` |
+| partial-load power | at most 45% of full load | 40.1% (14.27 of 35.55 mW) | `scripts/check_power_ratio`, final netlist of `k2-flow2` |
+| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, RTL of `f02dcc3` |
+| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.17%, **VSS 2.54%** at 80.4 mW (macro power from their Liberty, an estimate) | run `k2-signoff2` |
+| scan | every chain shifts | 9 chains, 9,161 flops, 2,328 cycles without a miss | `scripts/scan_shift_sim`, final netlist of `k2-flow2` |
+| four-state reset | no control output unknown after reset | pass | `scripts/four_state_sim`, final netlist of `k2-flow2` |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff2` |
+| die | 1.4:1 at 50% starting utilization | 219.56 x 158.22 um, 53% of the core with macros after routing | run `k2-signoff2` |
 
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: the `signoff` command
-(the project's sign-off), Verilator 5, Yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), KLayout, Python 3, and Debian's
-`rumur` for the protocol models.
+(the project's sign-off), Verilator 5, Icarus Verilog, Yosys with `read_slang`, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), KLayout with its Python module,
+Python 3, and Debian's `rumur` for the protocol models.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -54,11 +65,14 @@ supply fails it, then `signoff run --early` on the placed database, and
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages, results in `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, results in `build/flow` |
+| `make eco` | the ECO on the routed block (`flow/eco.tcl`), results in `build/flow/results/asap7/misti_fec/eco` |
+| `make signoff` | every stage to GDS, the ECO, the full sign-off, the project's own checks and the hand-off views |
+| `make own-checks` | SLVT share, clock gating, SRAM enables, power ratios, four-state simulation and scan shift simulation on the final netlist |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, in `build/views` |
 | `make ci-flow` | placement and its checks, as in CI |
-| `make image` | layout picture of the placed block |
+| `make image`, `make image-routed` | layout pictures of the placed and the routed block |
 | `make model` | the Murphi models of the link protocol and the two pipelines (outside CI) |
-| `make signoff` | every stage to GDS, the full sign-off and the project's own checks |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
@@ -69,34 +83,43 @@ supply fails it, then `signoff run --early` on the placed database, and
 | `rtl/` | SystemVerilog, one module per file; `misti_fec.sv` is the top |
 | `tb/` | the self-checking testbench (twelve runs) and the SRAM simulation models |
 | `model/` | Python reference model and vector generator; Murphi models in `model/murphi/` |
-| `tests/cases/` | vectors written by `model/gen_vectors.py`, and inputs of the project's own checks |
+| `tests/` | inputs of the project's own checks; `tests/cases/` holds vectors from `model/gen_vectors.py` and the bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) and by clock and interface |
-| `flow/` | ORFS configuration and the block's floorplan, pin, macro, power-grid, scan and clock-tree scripts |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | ORFS configuration and the block's floorplan, pin, macro, power-grid, scan, clock-tree, routing, ECO and hand-off scripts |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/`, `mk/` | the project's own checks |
 | `doc/` | specification (`plan.rst`), interface, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
 
 ## Open items
 
-Nothing below is signed off; `signoff run` in full has not been run.
+The block is not signed off. `signoff/pending` lists each miss of the last full run:
 
-- Clock tree: built on the two-solver netlist with the scan chains reordered by clock arrival
-  and the late fabric gates moved up (run `k2-cts-skew`): setup +1.5 ps and hold +9.9 ps in func
-  with placement parasitics, 3,968 hold buffers, every PHY, fabric and scan port register within
-  30 ps of the mean at both corners. Global route and extraction of this tree have not been run.
-- Detailed routing was tried on the earlier tree (run `k2-drt`, from `k2-grt`, which had no
-  overflow): its first pass ended with 15,866 markers, mostly end-of-line and spacing on M2 and
-  M3, and the run had not converged when this was written.
-- Routing, fill, GDS, IR drop, DRC and LVS have not been run to completion.
-- Power of the three workloads is measured on the placed database (99.8% of pins take their
-  activity from the gate-level simulation), not yet on the routed netlist with extracted
-  parasitics. Idle sits close to its limit (16.0% against 18%).
-- Gate-level simulation, equivalence, crossings and the scan shift simulation through every chain
-  are not run yet; the four-state Icarus run of the synthesized netlist passes.
-- Mutants: 29 of 30 and 18 of 20 caught. Three survivors have no port-level test: the receive
-  framing's beat count reloading outside a flit, extra writes to unused spare words of replay
-  macros 5 to 7, and a receive macro read enable stuck on (power only).
+- Setup: one endpoint of the transmit encoder (`stage_kind_q[2]` to `remainder_q[12]`) misses by
+  1.4 ps at the slow corner in func and bist, on extracted parasitics.
+- Slew: 8 pins at the slow corner and 28 at the fast one are up to 9 ps over the 0.32 ns limit,
+  on scan-enable and scan-data nets that the flow had only estimated.
+- Both are what `flow/eco.tcl` repairs. Its run on this database first stopped on a pin without
+  an access point (DRT-1231). With the workaround now in the script the retried route went on,
+  but treated the whole block as new (13,985 markers in its first pass) and was stopped
+  unfinished. No ECO database exists yet.
+- Static drop on VSS is 2.54% against 2.4%, at a cluster of BUFx16f clock leaf buffers; VDD is
+  2.17%. The first grid dropped 18.0% and was rebuilt (see `doc/plan.rst`, Routing and power
+  grid). The macro power comes from the stand-in macros' Liberty, so the drop is an estimate.
+- Idle power is 21.8% of full load against 18%. The clock tree, built of BUFx16f at every level,
+  takes 3.2 mW of the 7.75 mW at idle, and the four 256-bit beat registers load on every null
+  beat. Smaller tree buffers and lane-wise loading only on a change are the planned fixes; the
+  second needs an RTL change.
+- `runs/signoff.csv` has no recorded run yet, so the `record` check fails until a full run on
+  the ECO database is recorded.
+- Mutants: three survivors have no port-level test: the receive framing's beat count reloading
+  outside a flit, extra writes to unused spare words of replay macros 5 to 7, and a receive
+  macro read enable stuck on (power only).
+- Two branches are not covered and not excluded: the test-mode arm of the reset synchronizer's
+  output mux (scan only) and the wait in the link register block when an APB request is still
+  pending as the link domain's settling count ends.
 - A fault in a receive-buffer macro reaches the fabric as good data, because the verdict uses the
   arrival CRC and the error pattern, never the buffer read; only memory BIST finds it.
+- After a reset of both domains the link tag restarts at zero, which the specification states as
+  an assumption.
 - The block is one flat level, so flat timing across a hierarchy does not apply.
