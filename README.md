@@ -9,15 +9,16 @@ kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
 ![Routed misti_fec](doc/images/misti_fec_routed.png)
 
-Routed block, run `k2-flow2` (commit `211aa9c`), M2 to M9 drawn from the final GDS by
-`make image-routed`: replay macros in the north-west and receive macros in the north-east (the
+Routed block, run `k2-flow2` (commit `211aa9c`), M2 to M9 drawn from its GDS, before the ECO, by
+`scripts/routed_image.py` (`make image-routed`): replay macros in the north-west and receive macros in the north-east (the
 dark areas, since the macro models have no layout), with the M8 and M9 supply mesh drawn as
 outlines over the signal routing.
 
 **Status: not signed off.** The block is routed, filled and streamed to GDS, and the full sign-off
-(run `k2-signoff2`, before the ECO) passes every check but four, with small misses: one setup
-endpoint at -1.4 ps, slews of up to 0.329 ns against 0.32 ns on 8 pins at the slow corner and 28
-at the fast one, and a VSS drop of 2.54% against 2.4%. Idle power is 21.8% of full load against
+(run `k2-signoff2`, before the ECO) passes 25 checks and fails four: one setup endpoint at
+-1.4 ps, slews of up to 0.329 ns against 0.32 ns on 8 pins at the slow corner and 28 at the fast
+one, a VSS drop of 2.54% against 2.4%, and the record of figures, since no run has been recorded
+yet. Idle power is 21.8% of full load against
 18%. Each miss stands in `signoff/pending` with its figure and is diagnosed in
 `runs/k2_route.rst`. The ECO that repairs the timing and slew misses (`make eco`) has not yet
 completed a run.
