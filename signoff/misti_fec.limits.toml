@@ -73,3 +73,8 @@ max = 11
 [[goal]]
 figure = "bench_flit_cycles"
 max = 8.0
+
+# Outline at 50% starting utilization, 1.4:1, frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 34740
