@@ -37,8 +37,10 @@ final:
 	$(ORFS) finish
 
 # ECO on the routed block, as a variant of its own: 6_final of the base run goes in, and the
-# variant's 6_final comes out with its own report, SPEF and GDS.
+# variant's 6_final comes out with its own report, SPEF and GDS. An attempt that the router
+# stops on a pin without access is run again in a fresh session (see flow/eco.tcl).
 ECO_RESULTS = $(WORK)/results/asap7/misti_fec/eco
+ECO_LOGS = $(WORK)/logs/asap7/misti_fec/eco
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
@@ -46,7 +48,15 @@ $(ECO_RESULTS)/6_final.gds: flow/eco.tcl $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	rm -f $(ECO_RESULTS)/eco_blocked_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco && break; \
+	  cp $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_attempt_$$attempt.log; \
+	  blocked=$$(cat $(ECO_RESULTS)/eco_blocked_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$attempt -eq 4 ] || [ $$blocked -lt $$attempt ]; then echo "eco: attempt $$attempt failed" >&2; exit 1; fi; \
+	  echo "eco: attempt $$attempt stopped on a pin without access, trying again"; \
+	done
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Checks on the placed design

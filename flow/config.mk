@@ -73,13 +73,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# BUFx16f at the root and trunk, and leaf clusters of 30 um at most, so that a leaf's delay
-# hardly depends on where it sits.
+# The root is a BUFx16f, the trunk takes BUFx12f or BUFx8, and each leaf is a BUFx6f that
+# drives at most 24 sinks within 40 um. With the builder's default sink buffer every level and
+# leaf was a BUFx16f, which took 2.7 of the 7.3 mW at idle (runs/k2_closure.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_max_diameter 30 \
-  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired on estimated parasitics, which read a few ps better than the routed
+# block's extraction (k2-grt2 +0.4 ps, k2-signoff2 -1.4 ps at the same endpoint). The margin
+# covers that gap with room for the ECO.
+export SETUP_SLACK_MARGIN = 20
+# Slew and capacitance are repaired with margin, since routed nets come out longer than the
+# estimate (scan nets ended 3% over the slew limit in k2-signoff2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl

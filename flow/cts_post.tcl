@@ -157,6 +157,9 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # Repair
+# The reorder restitches the scan data nets after placement's repair. Their slew and
+# capacitance repair comes after global route, since repair_design in this session stops on
+# a pin that the reorder took away (ORD-2018).
 repair_timing_helper
 detailed_placement
 check_placement -verbose

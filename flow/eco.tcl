@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move in legalization
@@ -84,6 +84,34 @@ foreach inst [concat $changed $neighbours] {
     dict set nets [$net getName] $net
   }
 }
+# Pins that stopped an earlier attempt, with the nets of the cells around them
+set blocked_file $::env(RESULTS_DIR)/eco_blocked_pins.txt
+if {[file exists $blocked_file]} {
+  set blocked [open $blocked_file]
+  foreach pin_name [split [string trim [read $blocked]] \n] {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance behind $pin_name"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] <= [$box xMin] - $margin || [$other_box xMin] >= [$box xMax] + $margin ||
+          [$other_box yMax] <= [$box yMin] - $margin || [$other_box yMin] >= [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    puts "ECO: nets around $pin_name taken up as well"
+  }
+  close $blocked
+}
+
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -101,61 +129,25 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze 
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-# A pin that the new cells or wires have closed off stops the router (DRT-1231), on a net the
-# ECO did not touch. Access points are computed afresh first. If the router still stops, the
-# pin's name is read from this run's log, the wires of its net and of the cells around it are
-# taken up, and the route is run again.
-pin_access
-proc nets_around {block inst margin} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set found {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set found [$net getName] $net
-      }
-    }
-  }
-  return $found
-}
-set log_file [file join $::env(LOG_DIR) eco.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
+
+# A pin that the new cells or wires have closed off stops the router (DRT-1231), on a net that
+# the ECO did not touch. A second detailed_route in the same session then routes the whole
+# block again, so the pin is written down and the stage ends. The next attempt, in a fresh
+# session, takes up the wires around every pin written down so far before it routes.
+if {[catch {detailed_route {*}$route_args} message]} {
   set pin_name ""
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    foreach line [split [read $log] \n] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $log
+  set log [open [file join $::env(LOG_DIR) eco.log]]
+  foreach line [split [read $log] \n] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
   }
-  if {$attempt >= 4 || $pin_name eq ""} {
-    error $message
+  close $log
+  if {$pin_name ne ""} {
+    set blocked [open $blocked_file a]
+    puts $blocked $pin_name
+    close $blocked
+    puts "ECO: $pin_name has no access point; written to $blocked_file for the next attempt"
   }
-  set inst_name [file dirname $pin_name]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance $inst_name behind $pin_name"
-  }
-  global_route -start_incremental
-  set taken 0
-  dict for {name net} [nets_around $block $inst $margin] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
-  }
-  global_route -end_incremental
-  puts "ECO: $pin_name has no access point, wires of $taken nets around it taken up"
+  error $message
 }
 
 # Fill and supplies

@@ -236,3 +236,4 @@ foreach chain [lsort -integer [dict keys $chains]] {
 if {[dict size $seen] != [llength $scan_flops]} {
   utl::error FLW 716 "[dict size $seen] of [llength $scan_flops] scan flops stitched"
 }
+source flow/scan_enable_tree.tcl
