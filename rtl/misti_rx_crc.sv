@@ -43,8 +43,13 @@ module misti_rx_crc
       assign slice_data = beat_last ? 64'h0 : beat_data[64 * s +: 64];
     end
 
+    // The share is linear in the slice, so a zero slice over a zero share needs no load.
+    logic load;
+
+    assign load = beat_valid && (|slice_data || |share_q[s]);
+
     always_ff @(posedge clk) begin
-      if (beat_valid) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(slice_data));
+      if (load) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(slice_data));
     end
   end
 

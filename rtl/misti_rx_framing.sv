@@ -24,9 +24,16 @@ module misti_rx_framing (
   logic [2:0]   count_q;
   logic [255:0] beat7_q;
 
-  // input register
-  always_ff @(posedge clk) begin
-    if (phy_rx_valid) data_q <= phy_rx_data;
+  // Input register, a clock gate per 32-bit lane. A lane that is zero and stays zero is not
+  // loaded, so the zero beats of null flits leave its clock still.
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    logic load;
+
+    assign load = phy_rx_valid && (|phy_rx_data[32 * l +: 32] || |data_q[32 * l +: 32]);
+
+    always_ff @(posedge clk) begin
+      if (load) data_q[32 * l +: 32] <= phy_rx_data[32 * l +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -44,8 +44,21 @@ module misti_rx_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_last) accumulator_q <= accumulator_next;
+  // Accumulator loads, a clock gate per codeword. The step is linear, so a codeword with zero
+  // symbols and a zero accumulator keeps zero and is not loaded.
+  for (genvar c = 0; c < 4; c++) begin : g_load
+    logic [7:0][7:0] symbols;
+    logic            load;
+
+    for (genvar m = 0; m < 8; m++) begin : g_symbol
+      assign symbols[m] = beat_data[8 * (4 * m + c) +: 8];
+    end
+
+    assign load = beat_valid && !beat_last && (|symbols || |accumulator_q[c]);
+
+    always_ff @(posedge clk) begin
+      if (load) accumulator_q[c] <= accumulator_next[c];
+    end
   end
 
   always_ff @(posedge clk) begin

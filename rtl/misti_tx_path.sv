@@ -96,6 +96,7 @@ module misti_tx_path
   logic [63:0]  crc_state;
   logic [63:0]  crc_field;
   logic [127:0] check_bytes;
+  logic [255:0] output_beat7;
   logic [255:0] phy_data_q;
   logic         phy_valid_q;
   logic         phy_start_q;
@@ -251,11 +252,25 @@ module misti_tx_path
 
   // PHY output register
 
-  always_ff @(posedge clk) begin
-    if (output_valid) begin
-      if (output_last) phy_data_q <= {check_bytes, crc_field, header};
-      else if (output_payload) phy_data_q <= delay_q[1];
-      else phy_data_q <= '0;
+  assign output_beat7 = {check_bytes, crc_field, header};
+
+  // A clock gate per 32-bit lane. A lane that is zero and stays zero is not loaded, so the zero
+  // beats of null flits leave its clock still. The enable looks at the sources of the lane
+  // rather than at the multiplexer behind them, to keep it short.
+  for (genvar l = 0; l < 8; l++) begin : g_output_lane
+    logic nonzero_next;
+    logic load;
+
+    assign nonzero_next = output_last ? |output_beat7[32 * l +: 32]
+                                      : output_payload && |delay_q[1][32 * l +: 32];
+    assign load = output_valid && (nonzero_next || |phy_data_q[32 * l +: 32]);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        if (output_last) phy_data_q[32 * l +: 32] <= output_beat7[32 * l +: 32];
+        else if (output_payload) phy_data_q[32 * l +: 32] <= delay_q[1][32 * l +: 32];
+        else phy_data_q[32 * l +: 32] <= '0;
+      end
     end
   end
 
