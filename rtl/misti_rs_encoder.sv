@@ -9,8 +9,8 @@ module misti_rs_encoder
 (
   input  logic         clk,
 
-  input  logic         beat_valid,
-  input  logic         beat_first,
+  input  logic [3:0]   beat_valid,
+  input  logic [3:0]   beat_first,
   input  logic [255:0] beat_data,
 
   // beat 7, first stage
@@ -51,18 +51,21 @@ module misti_rs_encoder
     assign field_symbols[c] = {crc_field[8*(c+4) +: 8], crc_field[8*c +: 8]};
   end
 
-  // Payload beats. Beat 0 drops the old remainder at the last XOR, so that the wide fanout of
-  // beat_first runs in parallel with the trees.
+  // Payload beats. Beat 0 drops the old remainder at the last XOR, so that the fanout of
+  // beat_first runs in parallel with the trees. Each codeword has its own copy of the valid and
+  // first-beat controls, to keep their fanout small.
   for (genvar c = 0; c < 4; c++) begin : g_beat
     for (genvar i = 0; i < 32; i++) begin : g_bit
       assign symbol_share[c][i] = ^(beat_symbols[c] & BEAT_ROWS[96*i + 32 +: 64]);
       assign remainder_share[c][i] = ^(remainder_q[c] & BEAT_ROWS[96*i +: 32]);
-      assign remainder_next[c][i] = symbol_share[c][i] ^ (remainder_share[c][i] & !beat_first);
+      assign remainder_next[c][i] = symbol_share[c][i] ^ (remainder_share[c][i] & !beat_first[c]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) remainder_q <= remainder_next;
+  for (genvar c = 0; c < 4; c++) begin : g_remainder
+    always_ff @(posedge clk) begin
+      if (beat_valid[c]) remainder_q[c] <= remainder_next[c];
+    end
   end
 
   // header symbols, with the CRC symbols still to come

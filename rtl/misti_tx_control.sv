@@ -42,7 +42,9 @@ module misti_tx_control
   output logic        fabric_capture,
   output logic        beat_valid,
   output logic        beat_first,
-  output logic        beat_replay,
+  output logic [7:0]  beat_replay,
+  output logic [3:0]  encoder_valid,
+  output logic [3:0]  encoder_first,
   output logic        crc_beat_valid,
   output logic        crc_state_load,
   output logic        crc_state_spare,
@@ -94,6 +96,9 @@ module misti_tx_control
   logic        grant_stage_q;
 
   // payload stage, beats 0 to 6 and the header in beat slot 7
+  logic        stage_active_d;
+  logic [2:0]  stage_beat_d;
+  slot_kind_e  stage_kind_d;
   logic        stage_active_q;
   logic [2:0]  stage_beat_q;
   slot_kind_e  stage_kind_q;
@@ -104,6 +109,12 @@ module misti_tx_control
   logic        flit_ordinary;
   logic        flit_first;
   logic        flit_header;
+
+  // payload select and encoder controls, copied per lane and codeword
+  logic [7:0]  select_replay_q;
+  logic [3:0]  encoder_offer_q;
+  logic [3:0]  encoder_replay_q;
+  logic [3:0]  encoder_first_q;
 
   // header and beat 7
   logic [1:0]  header_type;
@@ -240,22 +251,58 @@ module misti_tx_control
 
   // payload stage
 
+  always_comb begin
+    stage_active_d = stage_active_q;
+    stage_beat_d = stage_beat_q;
+    stage_kind_d = stage_kind_q;
+    if (grant_stage_q) begin
+      stage_active_d = 1'b1;
+      stage_beat_d = 3'd0;
+      if (slot_kind_q == KIND_OFFER && !fab_tx_ready_q) stage_kind_d = KIND_NULL;
+      else stage_kind_d = slot_kind_q;
+    end else if (stage_active_q) begin
+      stage_beat_d = stage_beat_q + 3'd1;
+      if (stage_beat_q == 3'd7) stage_active_d = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_active_q <= 1'b0;
       stage_beat_q <= 3'd0;
       stage_kind_q <= KIND_NULL;
       stage_seq_q <= 8'd0;
-    end else if (grant_stage_q) begin
-      stage_active_q <= 1'b1;
-      stage_beat_q <= 3'd0;
-      if (slot_kind_q == KIND_OFFER && !fab_tx_ready_q) stage_kind_q <= KIND_NULL;
-      else stage_kind_q <= slot_kind_q;
-      stage_seq_q <= slot_seq_q;
-    end else if (stage_active_q) begin
-      stage_beat_q <= stage_beat_q + 3'd1;
-      if (stage_beat_q == 3'd7) stage_active_q <= 1'b0;
-      if (flit_new && stage_beat_q == 3'd0) stage_seq_q <= next_seq_q;
+    end else begin
+      stage_active_q <= stage_active_d;
+      stage_beat_q <= stage_beat_d;
+      stage_kind_q <= stage_kind_d;
+      if (grant_stage_q) stage_seq_q <= slot_seq_q;
+      else if (flit_new && stage_beat_q == 3'd0) stage_seq_q <= next_seq_q;
+    end
+  end
+
+  // Datapath copies of the stage decode, one flop per lane or codeword. The keep attribute stops
+  // synthesis from merging them back into one.
+  for (genvar l = 0; l < 8; l++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) select_replay_q[l] <= 1'b0;
+      else select_replay_q[l] <= stage_kind_d == KIND_REPLAY;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_encoder
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        encoder_offer_q[c] <= 1'b0;
+        encoder_replay_q[c] <= 1'b0;
+        encoder_first_q[c] <= 1'b1;
+      end else begin
+        encoder_offer_q[c] <= stage_active_d && stage_beat_d != 3'd7 && stage_kind_d == KIND_OFFER;
+        encoder_replay_q[c] <= stage_active_d && stage_beat_d != 3'd7 && stage_kind_d == KIND_REPLAY;
+        encoder_first_q[c] <= stage_beat_d == 3'd0;
+      end
     end
   end
 
@@ -274,7 +321,9 @@ module misti_tx_control
   assign fabric_capture = fab_tx_ready_q || (flit_new && stage_beat_q <= 3'd5);
   assign beat_valid = (flit_new || flit_replay) && stage_beat_q != 3'd7;
   assign beat_first = stage_beat_q == 3'd0;
-  assign beat_replay = stage_kind_q == KIND_REPLAY;
+  assign beat_replay = select_replay_q;
+  assign encoder_valid = encoder_replay_q | (encoder_offer_q & {4{fab_valid_q}});
+  assign encoder_first = encoder_first_q;
   assign crc_beat_valid = flit_new && stage_beat_q != 3'd7;
   assign crc_state_load = flit_header && !flit_new;
   assign crc_state_spare = flit_replay;

@@ -68,7 +68,9 @@ module misti_tx_path
   logic         fabric_capture;
   logic         beat_valid;
   logic         beat_first;
-  logic         beat_replay;
+  logic [7:0]   beat_replay;
+  logic [3:0]   encoder_valid;
+  logic [3:0]   encoder_first;
   logic         crc_beat_valid;
   logic         crc_state_load;
   logic         crc_state_spare;
@@ -152,6 +154,8 @@ module misti_tx_path
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_replay        (beat_replay),
+    .encoder_valid      (encoder_valid),
+    .encoder_first      (encoder_first),
     .crc_beat_valid     (crc_beat_valid),
     .crc_state_load     (crc_state_load),
     .crc_state_spare    (crc_state_spare),
@@ -179,7 +183,9 @@ module misti_tx_path
 
   // payload multiplexer and beat register
 
-  assign payload = beat_replay ? read_data : fabric_q;
+  for (genvar l = 0; l < 8; l++) begin : g_payload_lane
+    assign payload[32 * l +: 32] = beat_replay[l] ? read_data[32 * l +: 32] : fabric_q[32 * l +: 32];
+  end
 
   always_ff @(posedge clk) begin
     if (beat_valid) beat_q <= payload;
@@ -227,8 +233,8 @@ module misti_tx_path
 
   misti_rs_encoder u_encoder (
     .clk            (clk),
-    .beat_valid     (beat_valid),
-    .beat_first     (beat_first),
+    .beat_valid     (encoder_valid),
+    .beat_first     (encoder_first),
     .beat_data      (payload),
     .header_valid   (header_valid),
     .header_payload (header_payload),
