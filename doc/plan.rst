@@ -112,7 +112,11 @@ a stored beat therefore fails the partner's CRC check instead of being covered b
 Cycle 0 of a slot is the cycle in which ``fab_tx_ready`` is high. Edge ``n`` loads registers at
 the end of cycle ``n-1``. The slot is decided in cycle -2 from the ``phy_tx_ready`` sample of
 cycle -3, which sits in its own input register. The beat register behind the payload
-multiplexer is also the replay write register. The table gives the transmit edges of one slot.
+multiplexer is also the replay write register. The multiplexer's select has a flop of its own for
+every 32-bit lane, and the RS encoder's valid and first-beat decode one for every codeword, all
+loaded from the payload stage's next state. A single flop would otherwise drive the whole beat
+and the encoder remainder through a long buffer tree. The table gives the transmit edges of one
+slot.
 
 .. list-table:: Transmit edges of one slot
    :header-rows: 1
@@ -710,6 +714,15 @@ and at least 90% of flops must end up behind one. Coarse gates close whole stage
 decoder datapath while no flit is in it, the CRC slices during a replay). The gate enables
 derived from the syndrome result come from a register, so they meet setup at the gate. No
 replay macro is enabled at idle, and at partial load only in cycles that write or replay a beat.
+
+The four 256-bit registers that see every beat, null flits included, are gated by lane. They are
+the receive input register and the transmit output register (a gate for each 32-bit lane), the
+arrival CRC slice shares (one for each 64-bit slice) and the syndrome accumulators (one for each
+codeword). A lane is loaded only when its new value or its present value is nonzero, which is
+exact for the plain registers and, because the CRC step and the Horner step are linear, for the
+other two as well. During the all-zero beats 0 to 6 of a null flit their clocks and the XOR trees
+behind them therefore stand still. Each enable is an OR tree over register outputs (the PHY
+inputs for the receive register), a few gate levels deep.
 
 The BIST controller runs March C- with a final read on all twelve macros in parallel on
 ``link_clk``: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and
