@@ -198,3 +198,13 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_route.rst
+   * - k2-lanes
+     - 1a2510b
+     - synthesis with lane-wise beat registers and control copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,107 (with macros)
+     - k2_closure.rst

@@ -1,0 +1,112 @@
+Closure after the second sign-off
+=================================
+
+Lane-wise beat registers
+------------------------
+
+The idle power of the final netlist of ``k2-flow2`` was 21.8% of full load, against a limit of
+18%. About 2.1 mW of it went to four 256-bit registers that loaded on every beat, null flits
+included, and to their gated clock subtrees: the receive input register (``beat_data``), the
+transmit output register (``phy_tx_data``), the arrival CRC slice shares and the syndrome
+accumulators. During the zero beats 0 to 6 of a null flit they loaded zeros over zeros.
+
+Commit ``d9489d5`` gives each of them an enable per lane that is off when the lane is zero and
+stays zero: ``valid && (|next_lane || |lane)``. The lanes are 32 bits for the two plain
+registers, one 64-bit slice for the CRC shares and one codeword (four syndromes) for the
+accumulators. This is exact for every register, because the CRC share and the Horner step are
+linear, so a zero input over a zero state gives zero. The transmit enable looks at the sources
+of the output multiplexer (beat 7, the delay line) rather than at its output.
+
+Commit ``1a2510b`` answers the setup miss of ``k2-signoff2`` (-1.4 ps, ``stage_kind_q[2]`` to
+``remainder_q[12]``). The payload stage's next state is now computed on its own, and the same
+logic loads a copy of the replay select for each 32-bit lane of the payload multiplexer and of
+the encoder's valid and first-beat decode for each codeword. Yosys merges identical flops, so
+each copy is an ``always_ff`` of its own with the ``keep`` attribute. A ``keep`` on the signal
+alone did not stop the merge in a trial synthesis.
+
+Run ``k2-lanes``: ``make synth`` at ``1a2510b`` with the flow's own script, against the netlist of
+``k2-flow2``::
+
+    64420 1.61E+04 cells
+     9181  2677.18   DFFHQNx1_ASAP7_75t_L
+       95   24.932   ICGx1_ASAP7_75t_R
+    Chip area for module '\misti_fec': 16107.009980
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - k2-flow2
+     - 1a2510b
+   * - cells (with the 12 macros)
+     - 63,772
+     - 64,420
+   * - flops
+     - 9,165
+     - 9,185
+   * - clock gates
+     - 71
+     - 95
+   * - flops behind a clock gate
+     - 8,622 (94.1%)
+     - 8,622 (93.9%)
+   * - chip area (um2, with the macros)
+     - 16,056.9
+     - 16,107.0
+   * - gates on the four beat registers
+     - 4 (three of 256 flops, one of 128)
+     - 24 (8 + 8 lanes of 32, 4 slices of 64, 4 codewords of 32)
+   * - gates on the encoder remainder
+     - 1 (shared with the transmit beat register, 384 flops)
+     - 4 (one per codeword) and one of 256 for the beat register
+   * - worst path into ``remainder_q`` (ideal clocks, no wires)
+     - 658 ps from ``stage_kind_q[2]``
+     - 609 ps from ``beat_replay[2]``
+
+The 20 new flops are the copies (8 select, 3 x 4 encoder), and each lane enable became a clock gate
+of its own. ``clockgate`` needed no change. In OpenSTA on the synthesized netlist, with ideal
+clocks at the slow corner, the new gate enables arrive at 100 ps (encoder codewords), 247 to 305 ps
+(transmit output), 392 ps (syndromes), 313 to 458 ps (CRC slices, the latest through the
+``beat_last`` decode) and 500 to 559 ps (receive input, of which 350 ps is the input delay). The
+latest gate enable of the old netlist arrives at 588 ps, so none of the new ones is the worst.
+
+The functional checks on ``1a2510b``, ``signoff run --only lock,design,bench,mutants,coverage``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  coverage     3 of 3 items passed, 190 s
+    PASS  mutants      2 of 2 items passed, 608 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - k2-signoff2
+     - 1a2510b
+   * - line coverage
+     - 1,051 of 1,051
+     - 1,077 of 1,077
+   * - branch coverage
+     - 602 of 604
+     - 610 of 612
+   * - mutants caught, all modules
+     - 29 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 17 of 20
+
+The two branches not reached are the same as before. Both new mutants in the changed logic were
+caught (``!beat_first[c]`` inverted in the encoder, and ``stage_kind_d[0]`` stuck at 0 in the
+encoder's offer copy). The survivors lie outside it. The replay RAM's ``command_check_q`` stuck
+at 1 and the link state's ``state_q[1]`` inverted in ``take_tag_d`` were proved equivalent in
+``k2-signoff2``, and this time their proofs did not finish within the prover's limit. The
+transmit CRC's ``slice_valid_q`` stuck at 1 as the load condition of ``state_q`` is new to the
+draw, and its proof did not finish either. The framing counter survivor (``in_flit_q`` stuck at
+1) and the two RAM enable survivors are as before.
+
+Not checked yet: idle power and timing need a new build from floorplan to GDS, and gate-level
+simulation and equivalence were not part of this run. The enable arrival times above have no
+clock tree, and an ICG's clock arrives earlier than its flops' clock, so the enables must be
+checked again after the tree.
