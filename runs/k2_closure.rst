@@ -78,11 +78,19 @@ The functional checks on ``1a2510b``, ``signoff run --only lock,design,bench,mut
     PASS  coverage     3 of 3 items passed, 190 s
     PASS  mutants      2 of 2 items passed, 608 s
 
+The unchanged RTL (``91124cc``) was run the same way for comparison and gave the same figures as
+``k2-signoff2``. Its lock check was not applicable in the exported tree::
+
+    PASS  design       14 of 14 items passed, 17 s
+    PASS  bench        16 of 16 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 181 s
+    PASS  mutants      2 of 2 items passed, 531 s
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - k2-signoff2
+     - 91124cc
      - 1a2510b
    * - line coverage
      - 1,051 of 1,051
@@ -97,16 +105,23 @@ The functional checks on ``1a2510b``, ``signoff run --only lock,design,bench,mut
      - 18 of 20
      - 17 of 20
 
-The two branches not reached are the same as before. Both new mutants in the changed logic were
+The two branches not reached are the same in both. Both new mutants in the changed logic were
 caught (``!beat_first[c]`` inverted in the encoder, and ``stage_kind_d[0]`` stuck at 0 in the
 encoder's offer copy). The survivors lie outside it. The replay RAM's ``command_check_q`` stuck
-at 1 and the link state's ``state_q[1]`` inverted in ``take_tag_d`` were proved equivalent in
-``k2-signoff2``, and this time their proofs did not finish within the prover's limit. The
+at 1 and the link state's ``state_q[1]`` inverted in ``take_tag_d`` were proved equivalent on
+``91124cc``, and on the new RTL their proofs did not finish within the prover's limit. The
 transmit CRC's ``slice_valid_q`` stuck at 1 as the load condition of ``state_q`` is new to the
 draw, and its proof did not finish either. The framing counter survivor (``in_flit_q`` stuck at
 1) and the two RAM enable survivors are as before.
 
+The RTL was also compared with that of ``91124cc`` in Yosys (``equiv_make``, ``equiv_simple -seq
+2``, ``equiv_induct``, with the replay macros cut out). ``misti_tx_path`` proves equivalent with
+10,824 of 10,824 signals, and the receive framing, arrival CRC and syndrome modules prove with
+1,037, 837 and 1,665. The same script finds 512 unproven signals when the framing enable drops
+its register term, and 768 when the select copy is loaded from ``stage_kind_q`` instead of its
+next state.
+
 Not checked yet: idle power and timing need a new build from floorplan to GDS, and gate-level
-simulation and equivalence were not part of this run. The enable arrival times above have no
-clock tree, and an ICG's clock arrives earlier than its flops' clock, so the enables must be
-checked again after the tree.
+simulation and the sign-off equivalence check were not part of this run. The enable arrival
+times above have no clock tree, and an ICG's clock arrives earlier than its flops' clock, so the
+enables must be checked again after the tree.
