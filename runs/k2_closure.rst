@@ -111,8 +111,9 @@ encoder's offer copy). The survivors lie outside it. The replay RAM's ``command_
 at 1 and the link state's ``state_q[1]`` inverted in ``take_tag_d`` were proved equivalent on
 ``91124cc``, and on the new RTL their proofs did not finish within the prover's limit. The
 transmit CRC's ``slice_valid_q`` stuck at 1 as the load condition of ``state_q`` is new to the
-draw, and its proof did not finish either. The framing counter survivor (``in_flit_q`` stuck at
-1) and the two RAM enable survivors are as before.
+draw, and its proof did not finish either. A second mutants run on ``1a2510b`` left the same six
+survivors. The framing counter survivor (``in_flit_q`` stuck at 1) and the two RAM enable
+survivors are as before.
 
 The RTL was also compared with that of ``91124cc`` in Yosys (``equiv_make``, ``equiv_simple -seq
 2``, ``equiv_induct``, with the replay macros cut out). ``misti_tx_path`` proves equivalent with
