@@ -68,7 +68,9 @@ module misti_tx_path
   logic         fabric_capture;
   logic         beat_valid;
   logic         beat_first;
-  logic         beat_replay;
+  logic [7:0]   beat_replay;
+  logic [3:0]   encoder_valid;
+  logic [3:0]   encoder_first;
   logic         crc_beat_valid;
   logic         crc_state_load;
   logic         crc_state_spare;
@@ -96,6 +98,7 @@ module misti_tx_path
   logic [63:0]  crc_state;
   logic [63:0]  crc_field;
   logic [127:0] check_bytes;
+  logic [255:0] output_beat7;
   logic [255:0] phy_data_q;
   logic         phy_valid_q;
   logic         phy_start_q;
@@ -151,6 +154,8 @@ module misti_tx_path
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_replay        (beat_replay),
+    .encoder_valid      (encoder_valid),
+    .encoder_first      (encoder_first),
     .crc_beat_valid     (crc_beat_valid),
     .crc_state_load     (crc_state_load),
     .crc_state_spare    (crc_state_spare),
@@ -178,7 +183,9 @@ module misti_tx_path
 
   // payload multiplexer and beat register
 
-  assign payload = beat_replay ? read_data : fabric_q;
+  for (genvar l = 0; l < 8; l++) begin : g_payload_lane
+    assign payload[32 * l +: 32] = beat_replay[l] ? read_data[32 * l +: 32] : fabric_q[32 * l +: 32];
+  end
 
   always_ff @(posedge clk) begin
     if (beat_valid) beat_q <= payload;
@@ -226,8 +233,8 @@ module misti_tx_path
 
   misti_rs_encoder u_encoder (
     .clk            (clk),
-    .beat_valid     (beat_valid),
-    .beat_first     (beat_first),
+    .beat_valid     (encoder_valid),
+    .beat_first     (encoder_first),
     .beat_data      (payload),
     .header_valid   (header_valid),
     .header_payload (header_payload),
@@ -251,11 +258,25 @@ module misti_tx_path
 
   // PHY output register
 
-  always_ff @(posedge clk) begin
-    if (output_valid) begin
-      if (output_last) phy_data_q <= {check_bytes, crc_field, header};
-      else if (output_payload) phy_data_q <= delay_q[1];
-      else phy_data_q <= '0;
+  assign output_beat7 = {check_bytes, crc_field, header};
+
+  // A clock gate per 32-bit lane. A lane that is zero and stays zero is not loaded, so the zero
+  // beats of null flits leave its clock still. The enable looks at the sources of the lane
+  // rather than at the multiplexer behind them, to keep it short.
+  for (genvar l = 0; l < 8; l++) begin : g_output_lane
+    logic nonzero_next;
+    logic load;
+
+    assign nonzero_next = output_last ? |output_beat7[32 * l +: 32]
+                                      : output_payload && |delay_q[1][32 * l +: 32];
+    assign load = output_valid && (nonzero_next || |phy_data_q[32 * l +: 32]);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        if (output_last) phy_data_q[32 * l +: 32] <= output_beat7[32 * l +: 32];
+        else if (output_payload) phy_data_q[32 * l +: 32] <= delay_q[1][32 * l +: 32];
+        else phy_data_q[32 * l +: 32] <= '0;
+      end
     end
   end
 
