@@ -1508,6 +1508,7 @@ module misti_fec_tb;
 
   task automatic run_bist_once(input int limit, output logic [31:0] status);
     int waited;
+    misti_tb_fault_pkg::bist_running = 1'b1;
     apb.write_ok(BIST_CTRL, 32'h1);
     waited = 0;
     forever begin
@@ -1520,6 +1521,7 @@ module misti_fec_tb;
         break;
       end
     end
+    misti_tb_fault_pkg::bist_running = 1'b0;
   endtask
 
   task automatic run_bist();
@@ -1754,6 +1756,7 @@ module misti_fec_tb;
     repeat (4) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     link_rst_n = 1'b1;
+    misti_tb_fault_pkg::access_checks = 1'b1;
 
     // the APB side learns of the link reset release through a synchronizer
     repeat (20) @(negedge apb_clk);
@@ -1779,6 +1782,7 @@ module misti_fec_tb;
   end
 
   task automatic finish_run();
+    int total;
     note($sformatf("flits delivered: %0d to the partner, %0d to the fabric, %0d marked bad, %0d cycles",
                    delivered[TO_PARTNER], delivered[TO_FABRIC], sink.bad_flits, cycle));
     note($sformatf("partner sent %0d new, %0d replayed, %0d null, %0d init; got %0d good, %0d bad (%0d CRC), %0d duplicates",
@@ -1789,10 +1793,11 @@ module misti_fec_tb;
                    partner.restarts_by_request, partner.lost_on_restart));
     note($sformatf("port sent %0d flits and %0d fabric grants; fab_rx %0d good, %0d abandoned",
                    checks.phy_flits, source.grants, sink.good_flits, sink.abandoned));
-    if (failures == 0) begin
+    total = failures + misti_tb_fault_pkg::access_failures;
+    if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d failures in run %s", failures, test_name);
+      $display("BENCH FAIL: %0d failures in run %s", total, test_name);
     end
     $finish;
   endtask
@@ -1804,7 +1809,7 @@ module misti_fec_tb;
         #(WATCHDOG_NS);
         fail("watchdog expired");
       end
-      wait (failures >= 20);
+      wait (failures + misti_tb_fault_pkg::access_failures >= 20);
     join_any
     finish_run();
   end

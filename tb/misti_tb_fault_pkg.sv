@@ -1,4 +1,4 @@
-// Read faults for the macro simulation models, set by the testbench
+// Read faults and access checks for the macro simulation models, set by the testbench
 package misti_tb_fault_pkg;
 
   // Replay buffer macros 0..7: read data bit inverted while enabled
@@ -10,6 +10,21 @@ package misti_tb_fault_pkg;
   bit rx_fault_enable = 1'b0;
   int rx_fault_macro = 0;
   int rx_fault_bit = 0;
+
+  // Access checks run once the first reset has acted, and never during a BIST run, whose
+  // March passes touch every word.
+  bit access_checks = 1'b0;
+  bit bist_running = 1'b0;
+  int access_failures = 0;
+
+  function automatic bit checking();
+    return access_checks && !bist_running;
+  endfunction
+
+  function automatic void access_fail(string message);
+    access_failures++;
+    if (access_failures <= 20) $display("BENCH FAIL at %t: %s", $time, message);
+  endfunction
 
   // A model takes its macro number from the last decimal number in its instance path
   // (g_macro[3].u_ram.u_macro is macro 3), which survives flattening into a netlist.
