@@ -30,6 +30,31 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Each stored beat is read at most once for every write, so a read needs a write since the
+  // last read of that word. Stamps are twice the time for reads and one more for writes, which
+  // puts a write after a read on the same edge, and a BIST write leaves the word unwritten.
+  longint read_stamp [64];
+  longint write_stamp [64];
+
+  initial begin
+    foreach (read_stamp[i]) read_stamp[i] = 0;
+    foreach (write_stamp[i]) write_stamp[i] = -1;
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) write_stamp[waddr_in] <= misti_tb_fault_pkg::bist_running ? -1 : 2 * longint'($realtime * 1000.0) + 1;
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (misti_tb_fault_pkg::checking() && write_stamp[raddr_in] < read_stamp[raddr_in]) begin
+        misti_tb_fault_pkg::access_fail($sformatf("receive macro %0d reads word %0d %s", macro, raddr_in,
+                                                  write_stamp[raddr_in] < 0 ? "that no beat was written to" : "again without a new write"));
+      end
+      read_stamp[raddr_in] = 2 * longint'($realtime * 1000.0);
+    end
+  end
+
   function automatic logic [63:0] fault_mask();
     logic [63:0] mask;
     mask = '0;
