@@ -14,7 +14,8 @@
 //                 phy_tx_ready pauses and the PHY grant (second review 5)
 //   link_reset    link reset alone in mid-traffic, APB during and right after it (R6),
 //                 init exchange from both ends (second review 3), fab_rx_start framing (second review 4),
-//                 reset inside a waiting access, counters cleared by the reset
+//                 reset inside a waiting access, counters cleared by the reset,
+//                 short resets inside an access with the APB clock at 20 MHz
 //   apb_reset     APB reset alone in mid-traffic, access right after it
 //   bist          pass, refused start, BIST then traffic, macro faults, replayed beat fault (R7)
 //   registers     reset values, access rules, counters
@@ -63,8 +64,11 @@ module misti_fec_tb;
     if ($value$plusargs("period_ns=%f", value)) link_period = value;
   end
 
+  // The APB clock is slowed in one part of the link reset run
+  real apb_half = 5.0;
+
   always #(link_period / 2.0) link_clk = ~link_clk;
-  always #5.0 apb_clk = ~apb_clk;
+  always #(apb_half) apb_clk = ~apb_clk;
 
   always @(posedge link_clk) cycle <= cycle + 1;
 
@@ -1309,6 +1313,63 @@ module misti_fec_tb;
     if (!write && value != 0) fail($sformatf("%s: read data 0x%08x while the link domain is in reset", what, value));
   endtask
 
+  // At 20 MHz the APB side takes longer to withdraw a request than the link side takes to settle
+  // after a short reset, so the request is still up when the link side's 64 cycles end. The
+  // link side must stay unready until the request goes, or it would take the stale BIST_CTRL
+  // write of the cut access as a BIST request once the reset has taken the link DOWN.
+  task automatic reset_under_slow_apb(output int unsigned tx_base, output int unsigned rx_base);
+    logic [31:0] value;
+    bit error;
+    realtime reset_at;
+    realtime ready_at;
+    bit late;
+    int cut_accesses;
+    cut_accesses = 0;
+    @(negedge apb_clk);
+    apb_half = 25.0;
+    repeat (2) @(negedge apb_clk);
+    for (int offset = 45; offset <= 145; offset += 50) begin
+      allow_loss();
+      sink.abandon_allowed = 1'b1;
+      ready_at = 0;
+      @(negedge apb_clk);
+      fork
+        apb.access(1'b1, BIST_CTRL, 32'h1, value, error);
+        begin
+          #(offset * 1.0);
+          reset_at = $realtime;
+          link_rst_n = 1'b0;
+          link_cycles(5);
+          link_rst_n = 1'b1;
+        end
+        begin
+          @(posedge apb_clk iff apb_pready);
+          ready_at = $realtime;
+        end
+      join
+
+      // As in the fast case, an access whose apb_pready rises on one of the two APB edges after
+      // the reset may still complete. The edge seen here is the one after the rise.
+      late = ready_at - reset_at > 6.0 * apb_half;
+      if (late) cut_accesses++;
+      if (late && !error) fail($sformatf("BIST_CTRL write cut by a short link reset %0.0f ns into the access completes without apb_pslverr", offset * 1.0));
+      note($sformatf("short link reset %0.0f ns into a BIST_CTRL write at 20 MHz (%s): pslverr %0d, %0d wait states",
+                     offset * 1.0, late ? "cut" : "completing", error, apb.waits));
+      tx_base = generated[TO_PARTNER];
+      rx_base = delivered[TO_FABRIC];
+      wait_link_registers("after a short link reset at 20 MHz");
+      expect_reg(BIST_STATUS, '1, 0, "no BIST run from a write that a link reset cut");
+      wait_run(3000, "after a short link reset at 20 MHz");
+      expect_reg(CTRL, 32'h1, 32'h1, "CTRL sent again after a short link reset at 20 MHz");
+      expect_reg(REPLAY_TIMEOUT, 32'hffff, 32'd1500, "REPLAY_TIMEOUT sent again after a short link reset at 20 MHz");
+      link_cycles(300);
+    end
+    if (cut_accesses < 2) fail($sformatf("only %0d of 3 short link resets cut the BIST_CTRL write", cut_accesses));
+    @(negedge apb_clk);
+    apb_half = 5.0;
+    repeat (2) @(negedge apb_clk);
+  endtask
+
   task automatic run_link_reset();
     logic [31:0] value;
     bit error;
@@ -1453,6 +1514,7 @@ module misti_fec_tb;
       link_cycles(600);
     end
     if (cut_accesses == 0) fail("no link reset fell while an access waited on the handshake");
+    reset_under_slow_apb(tx_base, rx_base);
 
     // counters start again from zero at the link reset
     drain(3000);
