@@ -1001,3 +1001,102 @@ partner one needless replay whose flits arrive here as duplicates. With two solv
 after the solve moves one edge later, which keeps the order of events between flits, so the
 model runs at the four-solver edges. The transmit half uses two replay slots and does not model
 init flits, which never touch the replay buffer.
+Verification
+============
+
+The testbench checks the block at its ports against this specification and the interface
+document. A behavioural partner port exchanges flits with the block over a channel that can
+lose, damage and cut them, a fabric source and sink drive the fabric ports, and an APB master
+drives the registers. Every flit delivered in either direction is checked against a scoreboard
+of what was sent, a port monitor holds the PHY, fabric and APB ports to their rules, and the
+vectors in ``tests/cases/`` come from the reference model. Each run ends with the counters and
+registers compared against the events that the bench caused.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - full load in both directions with two errors in every codeword, then with the transmitter
+       replaying. Gives the latency and throughput figures.
+   * - ``idle``, ``partial``
+     - null flits only, and one payload flit in four, on a clean channel
+   * - ``errors``
+     - the framing rules at ``phy_rx``, every stored error pattern, damage beyond correction,
+       miscorrection, CRC-only damage, lost and cut flits
+   * - ``rollback``
+     - a bad flit followed by good ones, and errors that only the root count finds
+   * - ``replay``
+     - lost and damaged acknowledges, requests, duplicates, both replay timers, a replay right
+       after a new flit (P1), a carried-over request (P2), a late acknowledge (M1), acknowledges
+       that pass a running replay
+   * - ``backpressure``
+     - ``fab_rx_ready`` stalls, a long stall with drops, old acknowledges across the sequence
+       wrap, pauses of ``phy_tx_ready``
+   * - ``link_reset``
+     - link resets in mid-traffic, APB accesses during and right after them and inside a waiting
+       access, the init exchange from both ends, short resets with the APB clock at 20 MHz
+   * - ``apb_reset``
+     - an APB reset in mid-traffic and an access right after it
+   * - ``bist``
+     - a passing run, a refused start, traffic after BIST, faults in the replay and receive
+       macros, a faulty replayed beat
+   * - ``registers``
+     - reset values, access rules and every counter
+   * - ``protocol``
+     - the link tags (M2, M3, M5)
+
+Macro access checks
+-------------------
+
+Some mistakes change no port and show only in how the macros are used, so the SRAM simulation
+models check their own accesses. The checks start once the first reset has acted and pause
+while the bench runs BIST, whose March passes touch every word. A failed check fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - macros
+     - rule
+   * - replay 5 to 7
+     - no read or write of a spare word ``{s, 3}``, since the CRC state word lives in macro 4 only
+   * - receive 0 to 3
+     - a word is read only if it was written since its last read. Every stored beat is read once,
+       to deliver its flit or to judge it, and beat 7 is never stored.
+
+Register handshake at a slow APB clock
+--------------------------------------
+
+The link side of the register file becomes ready 64 cycles after its reset ends, and only once
+no request from the APB side is up. At 100 MHz the APB side always withdraws the request of an
+access that a link reset cut before those 64 cycles are over, so this wait is never reached.
+The ``link_reset`` run therefore slows ``apb_clk`` to 20 MHz and gives three link resets of 5
+cycles inside a BIST_CTRL write, 45, 95 and 145 ns after the access starts. The request is then
+still up when the count ends. The run expects ``apb_pslverr`` unless ``apb_pready`` rose on one
+of the two APB edges after the reset, BIST_STATUS at 0 afterwards, and CTRL and REPLAY_TIMEOUT
+sent again. A link side that took the stale write after its reset would start a BIST run,
+because the reset has taken the link DOWN.
+
+Note that the link side stays unready for at least 66 cycles after a reset. With an APB period
+longer than that (below about 15 MHz) a link reset with no access in flight can fall between two
+APB samples, and the APB side would then not send CTRL again. The run keeps to 20 MHz, and the
+interface specifies 100 MHz.
+
+What no test reaches
+--------------------
+
+One mutant survives. It sets the enable of the receive framing's beat count to 1, so that the
+count also loads outside a flit (``valid_q | in_flit_q`` stuck at 1 in ``misti_rx_framing``).
+Outside a flit the count is read only through the beat index, and the index matters only while
+a beat is valid. There the only valid beat is a start beat, which forces index 0 and reloads the
+count to 0, so a start from any ``phy_rx`` pattern erases what the count did before. The count's
+value between flits therefore reaches no port, no register and no macro access. It shows only
+on the receive macros' write address pins while their write enable is low, which the
+specification leaves free. No test can catch it, and it stays listed as a survivor.
+
+The test-mode arm of the reset synchronizer's output multiplexer is not covered, because the
+bench holds ``test_mode`` at 0 as functional use requires. The scan shift simulation of the
+final netlist runs with ``test_mode`` at 1.

@@ -113,12 +113,14 @@ The block is not signed off. `signoff/pending` lists each miss of the last full 
   second needs an RTL change.
 - `runs/signoff.csv` has no recorded run yet, so the `record` check fails until a full run on
   the ECO database is recorded.
-- Mutants: three survivors have no port-level test: the receive framing's beat count reloading
-  outside a flit, extra writes to unused spare words of replay macros 5 to 7, and a receive
-  macro read enable stuck on (power only).
-- Two branches are not covered and not excluded: the test-mode arm of the reset synchronizer's
-  output mux (scan only) and the wait in the link register block when an APB request is still
-  pending as the link domain's settling count ends.
+- Mutants: one survivor remains, the receive framing's beat count reloading outside a flit. It
+  changes only the receive macros' write address while their write enable is low, so no test
+  can catch it (specification, Verification). The macro models now check spare-word accesses
+  and single reads of each receive word, which catch the other two former survivors.
+- One branch is not covered and not excluded: the test-mode arm of the reset synchronizer's
+  output mux (scan only).
+- The APB side can miss a short link reset, and then not send CTRL again, if `apb_clk` runs
+  below about 15 MHz. The interface specifies 100 MHz, and the bench goes down to 20 MHz.
 - A fault in a receive-buffer macro reaches the fabric as good data, because the verdict uses the
   arrival CRC and the error pattern, never the buffer read; only memory BIST finds it.
 - After a reset of both domains the link tag restarts at zero, which the specification states as
