@@ -8,6 +8,8 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
+  import misti_tb_fault_pkg::*;
+
   logic [63:0] memory [256];
   int macro;
 
@@ -25,9 +27,8 @@ module fakeram_256x64 (
 
   // Macros 5 to 7 never use the spare word {s, 3}, which holds the CRC state in macro 4 only
   always @(posedge clk) begin
-    if (ce_in && addr_in[1:0] == 2'b11 && macro >= 5 && macro <= 7 && misti_tb_fault_pkg::checking()) begin
-      misti_tb_fault_pkg::access_fail($sformatf("replay macro %0d %s its unused spare word %0d", macro,
-                                                we_in ? "writes" : "reads", addr_in));
+    if (ce_in && addr_in[1:0] == 2'b11 && macro >= 5 && macro <= 7 && checking()) begin
+      access_fail($sformatf("replay macro %0d %s its unused spare word %0d", macro, we_in ? "writes" : "reads", addr_in));
     end
   end
 

@@ -11,6 +11,8 @@ module fakeregfile_64x64 (
   output logic [63:0] rdata_out
 );
 
+  import misti_tb_fault_pkg::*;
+
   logic [63:0] memory [64];
   int macro;
 
@@ -42,14 +44,14 @@ module fakeregfile_64x64 (
   end
 
   always @(posedge wclk) begin
-    if (wen_in) write_stamp[waddr_in] <= misti_tb_fault_pkg::bist_running ? -1 : 2 * longint'($realtime * 1000.0) + 1;
+    if (wen_in) write_stamp[waddr_in] <= bist_running ? -1 : 2 * longint'($realtime * 1000.0) + 1;
   end
 
   always @(posedge rclk) begin
     if (ren_in) begin
-      if (misti_tb_fault_pkg::checking() && write_stamp[raddr_in] < read_stamp[raddr_in]) begin
-        misti_tb_fault_pkg::access_fail($sformatf("receive macro %0d reads word %0d %s", macro, raddr_in,
-                                                  write_stamp[raddr_in] < 0 ? "that no beat was written to" : "again without a new write"));
+      if (checking() && write_stamp[raddr_in] < read_stamp[raddr_in]) begin
+        access_fail($sformatf("receive macro %0d reads word %0d %s", macro, raddr_in,
+                              write_stamp[raddr_in] < 0 ? "that no beat was written to" : "again without a new write"));
       end
       read_stamp[raddr_in] = 2 * longint'($realtime * 1000.0);
     end
