@@ -1080,10 +1080,10 @@ of the two APB edges after the reset, BIST_STATUS at 0 afterwards, and CTRL and 
 sent again. A link side that took the stale write after its reset would start a BIST run,
 because the reset has taken the link DOWN.
 
-Note that the link side stays unready for at least 66 cycles after a reset. With an APB period
-longer than that (below about 15 MHz) a link reset with no access in flight can fall between two
-APB samples, and the APB side would then not send CTRL again. The run keeps to 20 MHz, and the
-interface specifies 100 MHz.
+Note that after a short link reset the link side is unready for only about 66 cycles. With an
+APB period longer than that (below about 15 MHz) such a reset with no access in flight can fall
+between two APB samples, and the APB side then never sends CTRL again. A trial at 8 MHz showed
+exactly that. The run keeps to 20 MHz, and the interface specifies 100 MHz.
 
 What no test reaches
 --------------------

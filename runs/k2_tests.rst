@@ -1,7 +1,7 @@
 Bench checks for the last survivors and the settling wait
 =========================================================
 
-Runs ``so_base`` (commit ``91124cc``) and ``so_new`` (the checks of commit ``748934e``) of
+Runs ``so_base`` (commit ``91124cc``) and ``so_final`` (commit ``123ecb0``) of
 ``signoff run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage -j 4``.
 
 Before these changes three mutants survived and two branches were not covered. Two of the
@@ -18,7 +18,7 @@ macro access shows, and the specification gives the argument.
 
    * - figure
      - ``so_base``
-     - ``so_new``
+     - ``so_final``
    * - bench
      - 12 runs pass
      - 12 runs pass
@@ -41,7 +41,7 @@ macro access shows, and the specification gives the argument.
 
    * - mutant
      - change
-     - in ``so_new``
+     - in ``so_final``
    * - 17
      - ``misti_rx_framing.sv:54``, ``in_flit_q`` stuck at 1 in ``valid_q | in_flit_q`` (enable
        of ``count_q``)
@@ -57,7 +57,7 @@ The branch that was reached is ``misti_link_registers.sv:57`` (the else of ``if 
 The one left is ``misti_reset_sync.sv:24``, the test-mode arm, which only scan uses.
 
 Each new check was seen to fail once. The spare-word and read checks failed on mutants 97 and
-104 in ``so_new`` as listed above, and in every run of a local build of those mutants that
+104 in ``so_final`` as listed above, and in every run of a local build of those mutants that
 exercises the buffers (mutant 104 from the first cycles after reset, also in ``idle``). The
 settling wait was checked with a local edit of ``misti_link_registers.sv`` that raised the ready
 flag when the count ends whatever the request, which was reverted and never committed. The
@@ -70,5 +70,7 @@ flight, 5, 25 and 45 ns after an APB edge. CTRL read 0 and LINK_STATUS 0x0000000
 later in all three cases, so the APB side missed the reset and never sent CTRL again. The
 interface specifies 100 MHz, where this cannot happen, and the README lists the limit.
 
-Not checked here: gate-level runs of the bench with the new model checks (``gatesim``), which
-need the synthesized and final netlists.
+The model checks also build in Icarus, which the four-state simulation uses, and a small Icarus
+trial saw both of them fire. Not checked here are the gate-level runs of the bench with the new
+checks (``gatesim``) and the four-state simulation itself, which need the synthesized and final
+netlists.
