@@ -90,9 +90,14 @@ scan: place
 
 # Hand-off views, from the database after the ECO unless VIEWS_RESULTS and VIEWS_STAGE name
 # another (make views VIEWS_RESULTS=build/flow/results/asap7/misti_fec/base VIEWS_STAGE=4_cts).
-# GDS and SPEF come only from a routed stage, and the last step fails on any
-# view that is missing or empty. Every openroad session keeps to four threads.
+# GDS and SPEF come only from a routed stage. The last step fails on any view that is missing
+# or empty, on a LEF pin or M7 opening that differs from the stage's DEF, on a Liberty arc that
+# differs from the port timing of its corner, and on an SDC that differs from its mode's
+# constraints. The flow writes a DEF only for 6_final, so other stages fail the LEF comparison
+# unless VIEWS_DEF names one. Every openroad session keeps to VIEWS_CORES threads.
 VIEWS_STAGE ?= 6_final
+VIEWS_CORES ?= 4
+VIEWS_DEF ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).def
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS = slow fast typical
@@ -100,23 +105,27 @@ VIEWS_MODES = func shift bist
 VIEWS_RUN = VIEWS_ODB=$(abspath $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb) VIEWS_STAGE=$(VIEWS_STAGE) \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_DIR)/work/func_model.sdc) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(VIEWS_DIR)/work DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 run
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(VIEWS_DIR)/work DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(VIEWS_CORES) run
 
 views:
 	@test -s $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb || { echo "views: no $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb" >&2; exit 1; }
-	rm -f $(VIEWS_DIR)/misti_fec*
+	rm -f $(VIEWS_DIR)/misti_fec* $(VIEWS_DIR)/work/timing_*.csv
 	mkdir -p $(VIEWS_DIR)/work
 	tclsh flow/views/model_sdc.tcl constraints/func.sdc > $(VIEWS_DIR)/work/func_model.sdc
 	@$(VIEWS_RUN) RUN_SCRIPT=flow/views/layout.tcl RUN_LOG_NAME_STEM=layout
 	@for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=flow/views/corner.tcl RUN_LOG_NAME_STEM=$$corner || exit 1; \
 	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=flow/views/timing.tcl RUN_LOG_NAME_STEM=timing_$$corner || exit 1; \
+	done
 	@for mode in $(VIEWS_MODES); do \
 	  VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=flow/views/mode.tcl RUN_LOG_NAME_STEM=$$mode || exit 1; \
 	done
 	@if test -s $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds; then cp $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/misti_fec.gds; \
 	else echo "GDS: not written, the flow streams no $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds"; fi
-	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)"
+	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
+	  --def $(VIEWS_DEF) --stage $(VIEWS_STAGE)
 
 signoff: eco scan
 	$(SIGNOFF) run signoff/misti_fec.toml; status=$$?; \

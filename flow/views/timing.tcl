@@ -1,0 +1,97 @@
+# Port timing of the block at one corner, for comparison with its timing model
+
+# The same session as the model's: one corner, its SPEF, the model constraints
+set corner $::env(VIEWS_CORNER)
+set design $::env(DESIGN_NAME)
+set views $::env(VIEWS_DIR)/${design}_$corner
+set stage [lindex [split $::env(VIEWS_STAGE) _] 0]
+
+source $::env(PLATFORM_TCL)
+switch $corner {
+  slow {set libraries $::env(SLOW_LIB_FILES)}
+  fast {set libraries $::env(FAST_LIB_FILES)}
+  typical {set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(MACRO_LIBS)]}
+  default {error "unknown corner $corner"}
+}
+define_corners $corner
+foreach library $libraries {
+  read_liberty -corner $corner $library
+}
+read_db $::env(VIEWS_ODB)
+
+source [file join [file dirname [info script]] routed.tcl]
+set routed [has_wires [ord::get_db_block]]
+if {$routed} {
+  read_spef -corner $corner $views.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {$stage >= 4}]
+read_sdc $::env(VIEWS_MODEL_SDC)
+if {$routed} {
+  read_spef -corner $corner $views.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Sample ports of each interface
+set inputs {
+  phy_rx_data[0] phy_rx_data[255] phy_rx_valid phy_rx_start phy_tx_ready
+  fab_tx_data[0] fab_tx_data[255] fab_tx_valid fab_rx_ready
+  apb_psel apb_penable apb_paddr[2] apb_pwdata[0] apb_pwdata[15]
+}
+set outputs {
+  phy_tx_data[0] phy_tx_data[255] phy_tx_valid phy_tx_start
+  fab_rx_data[0] fab_rx_data[255] fab_rx_valid fab_rx_last fab_rx_bad fab_tx_ready
+  apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr
+}
+
+# Worst path from or to a port for one transition: arrival at the port, arrival at the far
+# end, slack and the capture clock
+proc worst_path {direction transition port delay} {
+  set paths [find_timing_paths -${transition}_$direction [get_ports $port] -path_delay $delay \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set points [get_property $path points]
+  set clock [get_property $path endpoint_clock]
+  return [list [get_property $clock name] [get_property $clock period] \
+    [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
+    [get_property $path slack]]
+}
+
+# Setup and hold from each input, clock to output at each output, first with the constraints'
+# derates and then without them
+# The table is written under a name of its own and renamed at the end, so that a session that
+# stops early leaves no table behind.
+set table $::env(VIEWS_DIR)/work/timing_$corner.csv
+set output [open $table.part w]
+puts $output "port,check,transition,derates,clock,period_ps,start_ps,end_ps,slack_ps"
+foreach derates {constrained none} {
+  if {$derates eq "none"} {
+    unset_timing_derate
+  }
+  foreach port [concat $inputs $outputs] {
+    foreach transition {rise fall} {
+      if {$port in $inputs} {
+        set checks {setup from max hold from min}
+      } else {
+        set checks {clock_to_output to max}
+      }
+      foreach {check direction delay} $checks {
+        set found [worst_path $direction $transition $port $delay]
+        if {[llength $found]} {
+          puts $output [join [list $port $check $transition $derates {*}$found] ,]
+        } else {
+          puts $output [join [list $port $check $transition $derates "" "" "" "" ""] ,]
+        }
+      }
+    }
+  }
+}
+close $output
+file rename -force $table.part $table
+puts "Port timing at $corner: [llength $inputs] inputs and [llength $outputs] outputs"
