@@ -725,9 +725,13 @@ Hand-off views
 
 The level above takes the block as the views below. ``make views`` writes them into
 ``build/views/`` from the routed database (``6_final.odb``), with every openroad session on at
-most four threads, and fails if any view is missing or empty. ``VIEWS_STAGE`` names an earlier
-database for trying the scripts (``make views VIEWS_STAGE=4_cts``). The target then fails on
-GDS and SPEF, which exist only once the block is routed.
+most four threads (``VIEWS_CORES``), and fails if any view is missing or empty, or differs from
+what it was made from. The LEF must agree with the DEF of the same database in every pin and
+leave exactly the reserved M7 stripes open. Each Liberty model must agree within 2 ps with a
+timing run of its own corner at 14 input and 14 output ports, and each SDC must set exactly
+what its mode's constraints set. ``VIEWS_STAGE`` names an earlier database for trying the
+scripts (``make views VIEWS_STAGE=4_cts``). The target then fails on GDS, SPEF and the LEF
+comparison, since the flow writes those files only once the block is routed.
 
 .. list-table::
    :header-rows: 1
@@ -780,6 +784,9 @@ level above. The models describe the functional mode, and they are written witho
 cells because ``write_timing_model`` adds the clock port's driving cell to every arc. On the
 database after the clock tree, the BUFx2 drivers of the constraints lengthened the slow model's
 clock-to-output arcs on the link ports by 82 to 87 ps and their hold constraints by up to 80 ps.
+The models carry no on-chip variation, because ``write_timing_model`` does not apply the
+constraints' derates, so they are optimistic by the 5% OCV against the block's own timing (run
+``k2-views``). The integration notes give the figures.
 
 The kit has a single set of extraction rules, so the three SPEF files carry the same RC and the
 corners differ only in their cell libraries. The SDC files are the mode constraints as the tool

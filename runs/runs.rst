@@ -198,3 +198,13 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_route.rst
+   * - k2-views
+     - 2835d0d
+     - hand-off views of k2-flow2 and their checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_views.rst

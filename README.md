@@ -70,7 +70,7 @@ supply fails it, then `signoff run --early` on the placed database, and
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), results in `build/flow/results/asap7/misti_fec/eco` |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off, the project's own checks and the hand-off views |
 | `make own-checks` | SLVT share, clock gating, SRAM enables, power ratios, four-state simulation and scan shift simulation on the final netlist |
-| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, in `build/views` |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, in `build/views`, each checked against the database or constraints it came from |
 | `make ci-flow` | placement and its checks, as in CI |
 | `make image`, `make image-routed` | layout pictures of the placed and the routed block |
 | `make model` | the Murphi models of the link protocol and the two pipelines (outside CI) |
@@ -89,7 +89,7 @@ supply fails it, then `signoff run --early` on the placed database, and
 | `flow/` | ORFS configuration and the block's floorplan, pin, macro, power-grid, scan, clock-tree, routing, ECO and hand-off scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/`, `mk/` | the project's own checks |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, release 1.0 |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
 
 ## Open items
@@ -119,6 +119,10 @@ The block is not signed off. `signoff/pending` lists each miss of the last full 
 - Two branches are not covered and not excluded: the test-mode arm of the reset synchronizer's
   output mux (scan only) and the wait in the link register block when an APB request is still
   pending as the link domain's settling count ends.
+- The Liberty timing models leave out the constraints' 5% OCV, so against a timing run of the
+  same corner they are optimistic by up to 35 ps on setup and hold and 57 ps on clock-to-output
+  at the slow corner (run `k2-views`, listed in `signoff/pending` as `check_views`). The
+  integration notes advise timing the block at the chip from its netlist and SPEF.
 - A fault in a receive-buffer macro reaches the fabric as good data, because the verdict uses the
   arrival CRC and the error pattern, never the buffer read; only memory BIST finds it.
 - After a reset of both domains the link tag restarts at zero, which the specification states as
