@@ -1,0 +1,497 @@
+===========================
+Misti-FEC integration notes
+===========================
+
+``misti_fec`` is one link port of the scale-up fabric, a flat ASAP7 block with twelve SRAM
+macros that moves 256 bits a cycle each way at 1.0 GHz. The PHY abuts its south edge and the
+fabric its north edge. Transmit logic and the eight replay macros fill the west half, and
+receive logic and the four receive macros the east half. What the block does at its ports and
+registers is specified in the Misti-FEC interface document, and how it is built in the Misti-FEC
+specification. These notes give what the chip needs to place, supply, clock, test and budget
+the block, and where the block is weak.
+
+The figures here come from run ``k2-flow2``, the routed block before the ECO, unless a table
+names another run. The block is not signed off yet (see `Known weaknesses`_).
+
+Outline and pins
+================
+
+The die is 219.564 by 158.220 um (34,739 um2) with its origin at the lower left corner, and the
+core sits 2.16 um inside it on every side. The long edges face north and south. Signals use M1
+to M7, and M8 and M9 carry only the supply.
+
+Every pin is a 0.024 by 0.240 um shape on a routing track, at the die edge, with its long side
+across the edge. Pins are spread evenly over their span, and every bus runs in bit order from
+bit 0, so each slice of the datapath sits under its own pins. The spans below are pin centres
+from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 8 26 10 16
+
+   * - edge
+     - pins, in order
+     - layer
+     - span (um)
+     - count
+     - pitch
+   * - south
+     - ``phy_tx_data[0]`` to ``[255]``, ``phy_tx_valid``, ``phy_tx_start``, ``phy_tx_ready``
+     - M5
+     - x 4.188 to 103.548
+     - 259
+     - about 0.385 um
+   * - south
+     - ``link_clk``, ``link_rst_n``
+     - M5
+     - x 109.260 and 110.268
+     - 2
+     -
+   * - south
+     - ``phy_rx_valid``, ``phy_rx_start``, ``phy_rx_data[0]`` to ``[255]``
+     - M5
+     - x 115.932 to 215.340
+     - 258
+     - about 0.385 um
+   * - north
+     - ``fab_tx_data[0]`` to ``[255]``, ``fab_tx_valid``, ``fab_tx_ready``
+     - M5
+     - x 4.188 to 103.548
+     - 258
+     - about 0.385 um
+   * - north
+     - ``fab_rx_ready``, ``fab_rx_valid``, ``fab_rx_start``, ``fab_rx_last``, ``fab_rx_bad``,
+       ``fab_rx_data[0]`` to ``[255]``
+     - M5
+     - x 115.932 to 215.340
+     - 261
+     - about 0.38 um
+   * - west
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to
+       ``[31]``, ``apb_pready``, ``apb_pslverr``, from south to north
+     - M4
+     - y 4.332 to 62.892
+     - 83
+     - about 0.71 um
+   * - east
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``,
+       from south to north
+     - M4
+     - y 64.044 to 94.140
+     - 20
+     - 1.584 um
+   * - M9 straps
+     - ``VDD`` (35 straps) and ``VSS`` (34 straps)
+     - M9
+     - y 2.151 to 156.069
+     - 69
+     - 6.25 um for each net
+
+The APB and test pins keep to the lower part of their edges, below the replay rows on the west
+and beside the receive logic on the east. ``make views`` checks every pin of the LEF against the
+DEF of the same database, name, direction, layer, shape and edge, so the table can be read from
+either.
+
+Reserved M7 tracks
+==================
+
+The level above routes between neighbouring ports across the block on M7. The middle third of
+every 19.2 um of M7 is kept free of signal and supply over the whole height of the block, which
+is 6.4 um or exactly 100 of the 64 nm tracks. The first stripe runs from x = 6.384 to 12.784 um,
+the next ones follow every 19.2 um, and the twelfth is cut by the east edge (217.584 to
+219.564 um). Each stripe edge lies half a pitch before a track, so a stripe holds whole tracks.
+
+The LEF obstructs every layer from M1 to M9 over the whole block except these twelve stripes on
+M7. The chip may use M7 tracks inside the stripes and nothing else over the block, apart from
+reaching the M9 supply pins.
+
+Note that the flow's DEF (``6_final.def``) carries no M7 stripes, because the flow deletes
+routing obstructions before it writes the DEF. Take the reservation from the LEF. ``make views``
+checks that the LEF leaves exactly these stripes open and that no M7 wire or via of the DEF lies
+in one. On ``k2-flow2`` all 3,910 M7 shapes of the DEF lie outside them.
+
+Supply and bumps
+================
+
+The grid is built for bumps on a 50 um pitch directly over the block, VDD and VSS as a
+checkerboard. Relative to the lower left corner of the die, the block expects bumps at x = 25,
+75, 125 and 175 um and y = 25, 75 and 125 um, with VDD where the column and row numbers (from 0)
+add up to an even number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The chip must therefore place the block with its lower left corner 25 um below and 25 um west
+of a VDD bump, so that the block's origin lands on the bump grid with the same phase. A shift
+by an odd number of bump pitches along one axis swaps VDD and VSS, so ports placed side by side
+must sit a multiple of 100 um apart (300 um, for example).
+
+M8 (horizontal) and M9 (vertical) form a mesh of 2 um straps, a VDD and a VSS strap every
+6.25 um (an eighth of the bump pitch) on each layer. Every bump centre lies midway between a VDD
+and a VSS strap, 1.5625 um from each, so a 16 um pad lands on three straps of its own net. M7
+pairs in the unreserved thirds, M6 every 2.7 um, M5 every 5.4 um and the M1 and M2 rails carry
+the current down to the cells, and M5 straps also cross the macros, whose supply pins are on
+M4. The M9 straps are the block's supply pins in the LEF.
+
+The sign-off drop analysis feeds each net at five points along each of the three M9 straps
+under each of its bumps (``scripts/bump_sources.py`` writes them into the ``[power]`` table of
+the sign-off configuration). With the full-load workload of the testbench and every macro taken
+as enabled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - total power
+     - 80.4 mW
+     - 80.4 mW
+     - ``k2-signoff2``
+   * - worst static drop
+     - 15.2 mV (2.17%)
+     - 17.8 mV (2.54%)
+     - ``k2-signoff2``
+   * - limit
+     - 2.4%
+     - 2.4%
+     -
+
+The limit is the specification's 3% at 1.25 times full-load power, and all of it is the
+block's own, because the bumps sit directly on it. The macro power comes from the stand-in
+macros' Liberty, so the drop is an estimate.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - pin
+     - edge
+     - requirement
+   * - ``link_clk``
+     - south
+     - 1.0 GHz in ``func`` and ``bist``, 100 MHz in ``shift``. Setup uncertainty 30 ps, hold
+       uncertainty 8 ps.
+   * - ``apb_clk``
+     - west
+     - 100 MHz in every mode, asynchronous to ``link_clk``. Setup uncertainty 300 ps, hold
+       uncertainty 8 ps.
+   * - ``link_rst_n``
+     - south
+     - active low, asserted asynchronously, released through a two-flop synchronizer in the
+       link domain. The wire to the synchronizers is bounded at one link period.
+   * - ``apb_rst_n``
+     - west
+     - active low, asserted asynchronously, released through a two-flop synchronizer in the
+       APB domain, bounded in the same way
+
+The two clocks need no phase relation, and every crossing between them goes through the
+block's own synchronizers. Each reset may be asserted alone at any time. While the link
+domain is in reset its ports are idle, and an APB access to a link-side register completes at
+once with ``apb_pslverr``. That lasts until 64 link cycles after the link reset synchronizer
+releases, plus 2 to 3 APB cycles, which is about 66 ns plus 2 to 3 APB cycles at the nominal
+clocks. An APB reset alone leaves the traffic running. The interface document gives the exact
+outcome of each access around a reset.
+
+After a reset of both domains together, as at power-up, the link tag restarts from zero. The
+link must then be enabled only after the partner port has dropped any state from this port's
+earlier life, which software meets by enabling both ends well after both resets.
+
+The port budgets count from the mean clock arrival at the block's port registers, not from
+the clock pin. At the slow corner the register nearest that mean is clocked 253 to 301 ps after
+the ``link_clk`` pin (early and late, with the derates, on ``k2-flow2``), so the chip's clock
+tree must deliver ``link_clk`` to the block that much ahead of the PHY and fabric registers it
+talks to. Every PHY, fabric and scan port register lies within 30 ps of the mean, which
+sign-off checks.
+
+Port budgets
+============
+
+Each budget is the external delay that the outside may use, as input delay (from the clock
+edge to the data at the pin) and as output delay (from the pin to the outside register's
+edge), both from the mean clock arrival at the port registers. The minimum is 0 ps on every
+port, so an input may change from the clock edge on, and an outside register may need no hold
+time beyond the edge. Every input is driven by a BUFx2 in the constraints, and every output
+sees the load below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 14 14 16
+
+   * - interface
+     - ports
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - load
+   * - PHY transmit and receive
+     - ``phy_*``
+     - 350 ps
+     - 350 ps
+     - 350 ps
+     - 4 fF
+   * - fabric transmit and receive
+     - ``fab_*``
+     - 500 ps
+     - 500 ps
+     - 500 ps
+     - 8 fF
+   * - APB
+     - ``apb_p*``
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+     - 8 fF
+   * - link scan and mode
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``test_mode``, ``scan_en``
+     - 200 ps
+     - 200 ps
+     - 2 ns
+     - 4 fF
+   * - APB scan
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 2 ns
+     - 2 ns
+     - 2 ns
+     - 4 fF
+   * - resets
+     - ``link_rst_n``, ``apb_rst_n``
+     - 1 ns
+     - 1 ns
+     - 10 ns
+     -
+
+The scan and mode budgets are a fifth of the period of their clock, since the tester drives and
+samples them. In ``func`` and ``bist`` ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis, so their budget there only bounds a change. The resets have no clock, and the wire
+from each reset pin to its synchronizers and to the scan bypass is bounded at one link period.
+Hold does not apply to the resets or to the crossings between the clocks.
+
+Registers
+=========
+
+The APB port is 32 bits wide with word addresses, and a link-side register access crosses to
+the link domain and back with wait states. The full field list is in the interface document.
+The registers that the chip's software needs for bring-up and test are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - address
+     - name
+     - access
+     - use
+   * - 0x000
+     - ID
+     - RO
+     - reads 32'h4D46_0100
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] ``link_enable``, 0 after reset
+   * - 0x008
+     - REPLAY_TIMEOUT
+     - RW
+     - [15:0] cycles, 2048 after reset, 0 disables the timer. It must exceed the round trip
+       of a flit and its acknowledge.
+   * - 0x00C
+     - LINK_STATUS
+     - RO
+     - [1:0] state (0 DOWN, 1 INIT_REQ, 2 INIT_RESP, 3 RUN), [14:8] flits outstanding,
+       [19:16] receive buffer flits in use
+   * - 0x010
+     - BIST_CTRL
+     - WO
+     - write 1 to request a BIST run
+   * - 0x014
+     - BIST_STATUS
+     - RO
+     - [0] busy, [1] done, [2] refused, [3] pass, [27:16] fail for each macro
+   * - 0x020 to 0x044
+     - counters
+     - RO
+     - flits sent and delivered, corrections, CRC failures, replays, time-outs, drops,
+       restarts and duplicates
+
+Memory BIST
+===========
+
+The BIST controller runs March C- with a final read on all twelve macros in parallel at
+``link_clk``, and the timing mode ``bist`` covers its paths. A run may start only while the link
+is idle, because the macros hold junk afterwards and no test pattern may ever be replayed as
+payload. The procedure is:
+
+#. Write CTRL = 0 and wait until LINK_STATUS reads state 0 (DOWN) with no flit outstanding
+   and an empty receive buffer.
+#. Write BIST_CTRL = 1.
+#. Poll BIST_STATUS until busy is 0. A run takes 2,560 command cycles plus a few cycles of
+   pipeline, about 2.6 us at 1 GHz.
+#. Read the result. Bits [3:0] of 4'b1010 (done and pass) with bits [27:16] all 0 mean that
+   every macro passed. A failing run reads done without pass, and bits 16 to 23 name the
+   failing replay macros 0 to 7 and bits 24 to 27 the receive macros 0 to 3.
+#. Write CTRL = 1. The link initializes again with its partner.
+
+A request while the link is enabled, or with flits outstanding, is refused (refused set, no
+run), and a request during a run is ignored. The testbench's ``bist`` run covers a passing run,
+a refused request during traffic, a run with a stuck bit in replay macro 5 and receive macro 2
+(fail bits 12'h420), a clean run after it, and traffic after BIST. The same run passes on both
+netlists in sign-off.
+
+Scan
+====
+
+The block has nine scan chains of SDFH flops, stitched by location after placement and
+reordered after the clock tree. Chains 0 to 7 are clocked by ``link_clk`` and chain 8 by
+``apb_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - returns bits
+   * - 0, 2, 4, 6
+     - ``link_clk``
+     - 1,132
+     - as shifted in
+   * - 1, 3, 5, 7
+     - ``link_clk``
+     - 1,131
+     - inverted
+   * - 8
+     - ``apb_clk``
+     - 109
+     - inverted
+
+The kit's scan flop has only an inverted output, so every flop inverts from SI to QN and a chain
+of odd length returns its bits inverted. The order of the flops on each chain is listed in the
+flow's ``scan_chains.rpt``, which belongs to the database it was written for.
+
+To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1 and run both clocks at 100 MHz. The
+tester may take up to 2 ns after the clock edge to drive each ``scan_in``, and it must sample
+each ``scan_out`` no later than 2 ns before the next edge. ``test_mode`` bypasses both reset
+synchronizers, so the resets act directly from their pins. Loading the longest chain takes
+1,132 cycles, about 11.3 us. Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, at the
+shift frequency. The clock gates take ``scan_en`` as their test enable, so every gate is open
+during shift.
+
+``scripts/scan_shift_sim`` traces every chain of the final netlist from its pins and shifts all
+nine together for 2,328 cycles in simulation. On the final netlist of ``k2-flow2`` it found all
+9,161 scan flops on the nine chains, in the flow's order, with no bit wrong. The two flops of
+each reset synchronizer have no scan twin and are on no chain.
+
+Power by workload
+=================
+
+Standard-cell power comes from ``scripts/check_power_ratio`` on the final netlist with its
+extracted parasitics, at the typical corner, with the activity of the testbench's three
+workloads. Full load is both directions saturated with two symbol errors in every codeword and
+the transmitter replaying, idle is null flits both ways on a clean channel, and partial load is
+one payload flit in four on a clean channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 16 14 12
+
+   * - workload
+     - standard cells (mW)
+     - of which clock (mW)
+     - macros (mW)
+     - cells against full load
+     - limit
+     - run
+   * - full load
+     - 35.55
+     - 5.74
+     - 44.78
+     - 100%
+     -
+     - ``k2-flow2``
+   * - partial load
+     - 14.27
+     - 3.84
+     - 44.65
+     - 40.1%
+     - 45%
+     - ``k2-flow2``
+   * - idle
+     - 7.75
+     - 3.19
+     - 44.60
+     - 21.8%
+     - 18%
+     - ``k2-flow2``
+
+The macro figures come from the stand-in macros' Liberty and are estimates. They hardly change
+between workloads, so that Liberty does not follow the macro enables. The specification's own
+estimate is 2.5 mW for each enabled replay macro, 2.0 mW for each enabled receive macro and
+0.02 mW in standby. The figures of run ``k2-flow2`` are from the database before the ECO and
+will be replaced by those of the final database.
+
+Views
+=====
+
+``make views`` writes the views into ``build/views/`` and checks each against what it was made
+from (the release notes list them). The LEF is the block for placement and routing at the chip,
+and the GDS is merged in its place. For timing at the chip, read the netlist with the SPEF of
+each corner and the block's own mode constraints, which name the block's registers and so fit
+only that netlist. The Liberty models are for planning only (see `Known weaknesses`_).
+
+Known weaknesses
+================
+
+- A fault in a receive macro reaches the fabric as good data. The verdict of a flit comes from
+  its arrival CRC and error pattern, never from the beats read back from the receive buffer, so
+  a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a fault, so the chip
+  should run it at bring-up and whenever it can take the link down.
+- After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
+- The block is not signed off. On the last full sign-off (run ``k2-signoff2``) one encoder
+  endpoint misses setup by 1.4 ps at the slow corner, 8 pins at the slow corner and 28 at the
+  fast one are up to 9 ps over the 0.32 ns slew limit, VSS drops 2.54% against 2.4%, and idle
+  power is 21.8% of full load against 18%. The ECO that repairs the timing and slew misses has
+  not produced a database yet.
+- The Liberty models carry no on-chip variation. ``write_timing_model`` leaves out the 5% derate
+  of the constraints, so against the block's own timing at the slow corner the models are
+  optimistic by 9 to 35 ps on setup and hold at the sampled inputs and by 13 to 26 ps on
+  clock-to-output at the sampled outputs other than ``fab_tx_ready`` (57 ps). At the fast
+  corner the figures are up to 19 ps on setup and hold and 33 ps on clock-to-output. Part of
+  the clock-to-output error is a second fault of the model, which misses the delay of a long
+  wire from the driver to the pin (32 ps of it on ``fab_tx_ready`` and 11 ps on
+  ``apb_pready``). Use the models for planning, and time the block at the chip with its netlist
+  and SPEF.
+- The SRAMs are stand-in macros with typical-only Liberty and no layout. Every SRAM timing and
+  power figure is an estimate, and the GDS has no macro layout, so the real macros must be
+  merged in.
+- Only shifting is verified for scan. The project has no ATPG patterns and no fault coverage
+  figure.
+- Three changes in the RTL survive the testbench without a port-level test: the receive
+  framing's beat count reloading outside a flit, extra writes to unused spare words of replay
+  macros 5 to 7, and a receive macro read enable stuck on, which costs only power.
