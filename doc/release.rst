@@ -1,0 +1,134 @@
+=====================
+Misti-FEC release 1.0
+=====================
+
+Release 1.0 hands ``misti_fec`` to chip integration as a routed block with its views, the
+documents that specify it and the scripts that check it. Every file of the release is built
+from one commit of this repository with the installed tools, and none of the views is
+committed.
+
+Contents
+========
+
+The views are written by ``make views`` into ``build/views/`` from the database after the ECO
+(``build/flow/results/asap7/misti_fec/eco/6_final.odb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - file
+     - contents
+     - corner or mode
+   * - ``misti_fec.gds``
+     - layout, the flow's ``6_final.gds`` (the SRAMs are black boxes)
+     - all
+   * - ``misti_fec.lef``
+     - abstract, every layer obstructed except the reserved M7 stripes
+     - all
+   * - ``misti_fec.v``
+     - netlist without taps, fill and decaps
+     - all
+   * - ``misti_fec_pg.v``
+     - netlist with supplies and every cell, for LVS
+     - all
+   * - ``misti_fec_slow.lib``, ``misti_fec_fast.lib``, ``misti_fec_typical.lib``
+     - timing models of the functional mode, one session for each corner
+     - SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
+   * - ``misti_fec_slow.spef``, ``misti_fec_fast.spef``, ``misti_fec_typical.spef``
+     - extracted parasitics, one set of extraction rules for all three
+     - SS, FF, TT
+   * - ``misti_fec_func.sdc``, ``misti_fec_shift.sdc``, ``misti_fec_bist.sdc``
+     - constraints of each mode with their sources inlined and the port budgets resolved
+     - ``func``, ``shift``, ``bist``
+
+The documents are the Misti-FEC specification, the interface document, the design review, the
+integration notes and this page, with the run records in ``runs/`` and the README.
+
+The scripts that check the block beyond the sign-off command are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - script
+     - what it checks
+   * - ``scripts/check_views``
+     - every view present and of the block; LEF pins, edges and M7 openings against the DEF;
+       Liberty port timing against a timing run of each corner; each SDC against its mode's
+       constraints
+   * - ``scripts/scan_shift_sim``
+     - every scan chain of the final netlist shifts without a miss
+   * - ``scripts/four_state_sim``
+     - no control output is unknown after reset
+   * - ``scripts/check_power_ratio``
+     - idle and partial-load standard-cell power against full load
+   * - ``scripts/check_slvt.tcl``, ``scripts/check_clock_gating.tcl``
+     - SLVT share and clock gating of the final database
+   * - ``scripts/check_sram_enables``
+     - replay macro enables at idle and partial load
+   * - ``scripts/check_floorplan``, ``scripts/check_flow.tcl``
+     - floorplan, pins, keep-outs and scan chains of the placed design, and the flow's
+       constraints
+
+How it is built
+===============
+
+The release is built by ``make signoff`` from a clean checkout of the release commit, with an
+empty ``build/`` folder. The target runs synthesis, floorplan, placement with scan, the clock
+tree, routing, fill and GDS, then the ECO on the routed block (``make eco``), the whole sign-off
+(``signoff run signoff/misti_fec.toml``), the project's own checks (``make own-checks``) and the
+views (``make views``). A sign-off miss that stands in ``signoff/pending`` gives the verdict
+SIGNOFF OPEN, which the target lets pass, but a failing own check or view check fails it.
+
+The release is signed off only when that run gives SIGNOFF PASS, the own checks and the view
+checks pass, and ``signoff run signoff/misti_fec.toml --release`` passes with nothing open.
+Otherwise it goes out from the best routed database with each miss listed below, and the README
+says that the block is not signed off.
+
+Figures of the release
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - figure
+     - limit
+   * - full run
+     - to be filled from the last full run
+     -
+   * - commit
+     - to be filled from the last full run
+     -
+   * - sign-off verdict
+     - to be filled from the last full run
+     - SIGNOFF PASS
+   * - setup slack, slow corner, all modes
+     - to be filled from the last full run
+     - 0 ps
+   * - hold slack, fast corner, all modes
+     - to be filled from the last full run
+     - 0 ps
+   * - worst slew
+     - to be filled from the last full run
+     - 0.32 ns
+   * - static drop VDD and VSS
+     - to be filled from the last full run
+     - 2.4%
+   * - idle power against full load
+     - to be filled from the last full run
+     - 18%
+   * - partial-load power against full load
+     - to be filled from the last full run
+     - 45%
+   * - DRC and LVS
+     - to be filled from the last full run
+     - clean
+   * - view checks
+     - to be filled from the last full run
+     - all pass
+   * - open items in ``signoff/pending``
+     - to be filled from the last full run
+     - none
