@@ -144,6 +144,10 @@ Each comparison was seen to fail on a copy of one view made by a sed script in
 The Liberty comparison fails on the good views too, so on its bad input it is the figure
 without derates that tells the corrupted arc from the OCV gap.
 
+The constraints recorder later moved from Python's Tcl module to ``tclsh`` (commits
+``cc1f919`` and ``bf9de7b``). The checks were run again on the same views and bad copies with
+that version and printed the same lines.
+
 Not checked
 -----------
 
