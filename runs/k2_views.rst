@@ -12,7 +12,8 @@ What the checks compare
 The LEF is compared with the flow's DEF of the same database: size against die, and each pin's
 direction, use, layer, shapes and edge. The reserved M7 stripes are derived from the DEF's M7
 track grid and ``M7_RESERVED_PERIOD_UM``, and the LEF must leave exactly those openings in its
-M7 obstruction, while no M7 wire or via of the DEF may lie inside one.
+M7 obstruction, each piece over the whole height, while no M7 wire or via of the DEF may lie
+inside a stripe.
 
 Each Liberty model is compared with a timing run of its own corner (``flow/views/timing.tcl``),
 a session with only that corner loaded, the SPEF of the views and the constraints from which
@@ -123,8 +124,10 @@ Each comparison was seen to fail on a copy of one view made by a sed script in
      - ``fab_rx_valid: side east in the LEF, north in the DEF``, ``phy_tx_data[0]: layer M4 in
        the LEF, M5 in the DEF``, exit 1
    * - ``lef_m7.sed``
-     - the M7 obstruction widened over the first stripe
-     - ``LEF leaves 11 M7 openings (25.584-31.984, ...), 12 reserved stripes expected``, exit 1
+     - the M7 obstruction widened over the first stripe, and its third piece cut short at
+       100 um
+     - ``1 pieces of the LEF's M7 obstruction stop short of the block's height``, ``LEF leaves
+       11 M7 openings (25.584-31.984, ...), 12 reserved stripes expected``, exit 1
    * - ``def_m7.sed``
      - one M7 signal wire at x = 9 um added to a copy of the DEF
      - ``2 points of M7 wires or vias in the DEF lie in the stripes, the first at x = 8.984
