@@ -88,8 +88,8 @@ from the lower left corner of the die.
      - 69
      - 6.25 um for each net
 
-The APB and test pins keep to the lower part of their edges, below the replay rows on the west
-and beside the receive logic on the east. ``make views`` checks every pin of the LEF against the
+The APB pins keep to the lower 40% of the west edge, below the replay rows, and the test pins
+to the middle fifth of the east edge. ``make views`` checks every pin of the LEF against the
 DEF of the same database, name, direction, layer, shape and edge, so the table can be read from
 either.
 

@@ -151,6 +151,11 @@ The constraints recorder later moved from Python's Tcl module to ``tclsh`` (comm
 ``cc1f919`` and ``bf9de7b``). The checks were run again on the same views and bad copies with
 that version and printed the same lines.
 
+The same target on the ``4_cts`` database of ``k2-flow2`` (``VIEWS_STAGE=4_cts``, 7 minutes)
+ran every session, the timing runs on estimated parasitics, and failed where the Makefile says
+it must: no GDS, no SPEF, and no DEF for the LEF and M7 checks. Its three SDC files passed, and
+its models again matched the timing run to 0.0 ps on setup and hold without the derates.
+
 Not checked
 -----------
 

@@ -50,7 +50,10 @@ copy of a database and are described here.
        ``views: 13 of 13 missing or wrong``, exit 1
    * - ``scripts/check_views``
      - ``make views VIEWS_STAGE=4_cts``, a database with no GDS and no detailed routing
-     - GDS and the three SPEF files missing, ``views: 4 of 13 missing or wrong``, exit 1
+     - GDS and the three SPEF files missing, ``views: 4 of 13 missing or wrong``, exit 1. With
+       the comparisons (run ``k2-views`` on the ``4_cts`` database of ``k2-flow2``) also ``no
+       DEF at .../4_cts.def`` for the LEF and M7 checks and the three Liberty models off by
+       the OCV, ``views: 9 of 21 checks failed``, exit 1
    * - ``scripts/check_views``
      - copies of the LEF, the DEF, the slow Liberty and the func SDC made by the sed scripts in
        ``tests/cases/bad_views/``
