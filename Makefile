@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place legal cts route final eco model check-flow check-floorplan ci-flow \
-  early scan views signoff image image-routed clean
+  early scan views signoff power-report ir-report image image-routed clean
 
 # Flow stages
 synth:
@@ -141,7 +141,18 @@ signoff: eco scan
 	$(SIGNOFF) run signoff/misti_fec.toml; status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) ir-report || status=1; \
 	exit $$status
+
+# Reports of the release
+# Power by workload is the power check's output. The drop maps need the voltage files of a
+# sign-off run that included the ir check.
+SIGNOFF_OUT ?= build/signoff/misti_fec
+IR_MAPS ?= $(WORK)/reports/asap7/misti_fec/eco
+power-report: check-power-ratio
+
+ir-report:
+	scripts/ir_report $(SIGNOFF_OUT) --out $(IR_MAPS)
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports
