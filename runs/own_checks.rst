@@ -68,7 +68,25 @@ copy of a database and are described here.
      - ``idle_replay_enables 1`` and one enable outside a write or replay cycle, exit 1
    * - ``scripts/check_power_ratio``
      - ``tests/cases/clock_only.saif`` for all three workloads
-     - 0% of pins with simulated activity and both ratios at 100%, exit 1
+     - 0% of pins with simulated activity, ``no activity for 16 macro enable pins`` for each
+       workload and both ratios at 100%, exit 1
+   * - ``scripts/check_power_ratio``
+     - the idle SAIF of ``k2-flow2`` with every ``ce_in`` line deleted (``sed '/^    (ce_in /d'``)
+     - ``no activity for 8 macro enable pins, u_tx_path.u_buffer.g_macro[0].u_ram.u_macro/ce_in
+       the first``, exit 1
+   * - ``scripts/ir_report``
+     - a folder with no sign-off output
+     - ``FAIL no build/no_such_run/report.json``, exit 1
+   * - ``scripts/ir_report``
+     - a copy of the ``k2-signoff2`` ir output with the voltage of line 1000 of
+       ``VSS.voltage.csv`` deleted
+     - ``VSS.voltage.csv line 1000 cannot be read``, exit 1
+   * - ``scripts/ir_report``
+     - the same copy with ``VSS.voltage.csv`` of run ``k2-grid`` beside the ``k2-signoff2`` log
+     - ``worst node of ... VSS.voltage.csv drops 15.652 mV, its log 17.800 mV``, exit 1
+   * - ``scripts/ir_report``
+     - the same copy without ``VDD.log``
+     - ``FAIL no .../ir/VDD.log``, exit 1
 
 ``scripts/check_power_ratio`` first failed on the real design too: only 13.9% of pins took
 their activity from the gate-level simulation, because Verilator's trace left out Yosys's
