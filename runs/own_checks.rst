@@ -85,6 +85,10 @@ copy of a database and are described here.
      - the same copy with ``VSS.voltage.csv`` of run ``k2-grid`` beside the ``k2-signoff2`` log
      - ``worst node of ... VSS.voltage.csv drops 15.652 mV, its log 17.800 mV``, exit 1
    * - ``scripts/ir_report``
+     - the same copy with every voltage of ``VDD.voltage.csv`` set to 0.7 V and the log's worst
+       drop to 0
+     - ``VDD: no node of ... drops, so the analysis did not load the rail``, exit 1
+   * - ``scripts/ir_report``
      - the same copy without ``VDD.log``
      - ``FAIL no .../ir/VDD.log``, exit 1
 
