@@ -35,20 +35,19 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Sample ports of each interface
+# Sample inputs of each interface
 set inputs {
   phy_rx_data[0] phy_rx_data[255] phy_rx_valid phy_rx_start phy_tx_ready
   fab_tx_data[0] fab_tx_data[255] fab_tx_valid fab_rx_ready
   apb_psel apb_penable apb_paddr[2] apb_pwdata[0] apb_pwdata[15]
 }
-set outputs {
-  phy_tx_data[0] phy_tx_data[255] phy_tx_valid phy_tx_start
-  fab_rx_data[0] fab_rx_data[255] fab_rx_valid fab_rx_last fab_rx_bad fab_tx_ready
-  apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr
-}
 
-# Worst path from or to a port for one transition: arrival at the port, arrival at the far
-# end, slack and the capture clock
+# Every output, because the wire from an output's driver to its pin decides how well the
+# model fits
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+
+# Worst path from or to a port for one transition: the capture clock, arrival at the port,
+# at the far end and at the pin before it, and slack
 proc worst_path {direction transition port delay} {
   set paths [find_timing_paths -${transition}_$direction [get_ports $port] -path_delay $delay \
     -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
@@ -60,7 +59,7 @@ proc worst_path {direction transition port delay} {
   set clock [get_property $path endpoint_clock]
   return [list [get_property $clock name] [get_property $clock period] \
     [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
-    [get_property $path slack]]
+    [get_property [lindex $points end-1] arrival] [get_property $path slack]]
 }
 
 # Setup and hold from each input, clock to output at each output, first with the constraints'
@@ -69,7 +68,7 @@ proc worst_path {direction transition port delay} {
 # stops early leaves no table behind.
 set table $::env(VIEWS_DIR)/work/timing_$corner.csv
 set output [open $table.part w]
-puts $output "port,check,transition,derates,clock,period_ps,start_ps,end_ps,slack_ps"
+puts $output "port,check,transition,derates,clock,period_ps,start_ps,end_ps,before_end_ps,slack_ps"
 foreach derates {constrained none} {
   if {$derates eq "none"} {
     unset_timing_derate
@@ -86,7 +85,7 @@ foreach derates {constrained none} {
         if {[llength $found]} {
           puts $output [join [list $port $check $transition $derates {*}$found] ,]
         } else {
-          puts $output [join [list $port $check $transition $derates "" "" "" "" ""] ,]
+          puts $output [join [list $port $check $transition $derates "" "" "" "" "" ""] ,]
         }
       }
     }
