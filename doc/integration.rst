@@ -461,9 +461,75 @@ Views
 
 ``make views`` writes the views into ``build/views/`` and checks each against what it was made
 from (the release notes list them). The LEF is the block for placement and routing at the chip,
-and the GDS is merged in its place. For timing at the chip, read the netlist with the SPEF of
-each corner and the block's own mode constraints, which name the block's registers and so fit
-only that netlist. The Liberty models are for planning only (see `Known weaknesses`_).
+and the GDS is merged in its place. For timing sign-off at the chip, read the netlist with the
+SPEF of each corner and the block's own mode constraints, which name the block's registers and
+so fit only that netlist.
+
+The Liberty model of each corner can stand in for the block while the chip is planned and
+closed. It holds the nominal timing of its corner, the block timed on its own SPEF with the
+``func`` clocks, because ``write_timing_model`` sets aside the derates, port delays and loads of
+the constraints. ``make views`` compares each model with the block timed the same way, on 14
+sampled inputs and all 562 outputs, and they agree to 2 ps except on the three outputs below.
+
+On-chip variation is the chip's to add. Apply the specification's 5% to the block as to any
+cell (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays). Each clock-to-output
+arc holds the whole path from ``link_clk`` or ``apb_clk`` through the block's clock tree to the
+pin, so the derate scales it as the block's own derated timing does (``fab_tx_ready`` at the
+slow corner goes from 479.4 to 503.4 ps). A setup or hold arc is a constraint, which a cell
+delay derate leaves alone, and must not be derated with ``-cell_check`` either, because that
+makes the block's negative setup values more negative and its hold values smaller. Add the
+block's own share of the variation to the setup and hold of every input instead. The figures
+below are the largest that the derates add in the block's own timing at the 14 sampled inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - PHY and fabric inputs
+     - APB inputs
+   * - slow
+     - 25.1 ps
+     - 35.0 ps
+   * - fast
+     - 14.4 ps
+     - 19.1 ps
+   * - typical
+     - 18.2 ps
+     - 24.8 ps
+
+A clock-to-output table puts the whole load at the block's output driver. The chip's timer
+reads it at the model pin's capacitance, which is the block's own wire and pins, plus the load
+outside, so the wire's own delay is in the model. What the model misses is the extra delay of
+the outside load behind the wire's resistance, which grows with the length of the wire from
+the driver to the pin. Of the 113 outputs with more than 2 ps of such wire at the slow corner,
+three are early in the model by more than 2 ps at an 8 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - wire from driver to pin, slow
+     - model early by, slow
+     - fast
+     - typical
+   * - ``fab_tx_ready``
+     - 25.0 ps
+     - 5.6 ps
+     - 7.1 ps
+     - 6.2 ps
+   * - ``apb_pslverr``
+     - 11.5 ps
+     - 3.6 ps
+     - 3.6 ps
+     - 3.2 ps
+   * - ``apb_pready``
+     - 11.7 ps
+     - 3.4 ps
+     - 3.4 ps
+     - 3.0 ps
+
+Add these figures to the clock-to-output of the three ports when timing with the model. The
+other 110 outputs, with up to 5.4 ps of wire each, are within 2 ps of the block's timing.
 
 Known weaknesses
 ================
@@ -478,15 +544,10 @@ Known weaknesses
   fast one are up to 9 ps over the 0.32 ns slew limit, VSS drops 2.54% against 2.4%, and idle
   power is 21.8% of full load against 18%. The ECO that repairs the timing and slew misses has
   not produced a database yet.
-- The Liberty models carry no on-chip variation. ``write_timing_model`` leaves out the 5% derate
-  of the constraints, so against the block's own timing at the slow corner the models are
-  optimistic by 9 to 35 ps on setup and hold at the sampled inputs and by 13 to 26 ps on
-  clock-to-output at the sampled outputs other than ``fab_tx_ready`` (57 ps). At the fast
-  corner the figures are up to 19 ps on setup and hold and 33 ps on clock-to-output. Part of
-  the clock-to-output error is a second fault of the model, which misses the delay of a long
-  wire from the driver to the pin (32 ps of it on ``fab_tx_ready`` and 11 ps on
-  ``apb_pready``). Use the models for planning, and time the block at the chip with its netlist
-  and SPEF.
+- The Liberty models are early by up to 7.1 ps on the clock-to-output of ``fab_tx_ready``,
+  ``apb_pslverr`` and ``apb_pready``, whose drivers sit 11 to 25 ps of wire from their pins (see
+  `Views`_). A Liberty output table has no place for that wire's resistance, so only shorter
+  wires in the block can close the gap.
 - The SRAMs are stand-in macros with typical-only Liberty and no layout. Every SRAM timing and
   power figure is an estimate, and the GDS has no macro layout, so the real macros must be
   merged in.

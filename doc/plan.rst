@@ -797,9 +797,9 @@ level above. The models describe the functional mode, and they are written witho
 cells because ``write_timing_model`` adds the clock port's driving cell to every arc. On the
 database after the clock tree, the BUFx2 drivers of the constraints lengthened the slow model's
 clock-to-output arcs on the link ports by 82 to 87 ps and their hold constraints by up to 80 ps.
-The models carry no on-chip variation, because ``write_timing_model`` does not apply the
-constraints' derates, so they are optimistic by the 5% OCV against the block's own timing (run
-``k2-views``). The integration notes give the figures.
+The models carry no on-chip variation, because ``write_timing_model`` sets the constraints'
+derates aside, and the chip adds it (run ``k2-views2``). The integration notes give the
+figures and the three outputs on which the models are early.
 
 The kit has a single set of extraction rules, so the three SPEF files carry the same RC and the
 corners differ only in their cell libraries. The SDC files are the mode constraints as the tool

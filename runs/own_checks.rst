@@ -58,8 +58,8 @@ copy of a database and are described here.
      - copies of the LEF, the DEF, the slow Liberty and the func SDC made by the sed scripts in
        ``tests/cases/bad_views/``
      - a pin on the wrong layer and edge, an M7 stripe closed, an M7 wire in a stripe, a changed
-       setup arc and a changed period, budget and case, each by name, exit 1 each (the lines
-       are in ``runs/k2_views.rst``)
+       setup arc, an output pin without its capacitance and a changed period, budget and case,
+       each by name, exit 1 each (the lines are in ``runs/k2_views.rst``)
    * - ``scripts/check_slvt.tcl``, ``scripts/check_clock_gating.tcl``, ``scripts/four_state_sim``
      - ``tests/cases/bad_netlist.v``
      - 100% SLVT, 0% gated flops, ``phy_tx_valid`` unknown in 200 of 200 cycles, exit 1 each

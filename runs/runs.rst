@@ -218,3 +218,13 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_views.rst
+   * - k2-views2
+     - 29d6194
+     - hand-off views of k2-flow2, models compared without derates
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_views.rst

@@ -121,10 +121,11 @@ The block is not signed off. `signoff/pending` lists each miss of the last full 
   output mux (scan only).
 - The APB side can miss a short link reset, and then not send CTRL again, if `apb_clk` runs
   below about 15 MHz. The interface specifies 100 MHz, and the bench goes down to 20 MHz.
-- The Liberty timing models leave out the constraints' 5% OCV, so against a timing run of the
-  same corner they are optimistic by up to 35 ps on setup and hold and 57 ps on clock-to-output
-  at the slow corner (run `k2-views`, listed in `signoff/pending` as `check_views`). The
-  integration notes advise timing the block at the chip from its netlist and SPEF.
+- The Liberty timing models are early by up to 7.1 ps on the clock-to-output of `fab_tx_ready`,
+  `apb_pslverr` and `apb_pready`, whose drivers sit 11 to 25 ps of wire from their pins (run
+  `k2-views2`, listed in `signoff/pending` as `check_views`). Every other arc agrees with the
+  block's timing to 2 ps. The models carry no on-chip variation, which the chip adds as the
+  integration notes describe.
 - A fault in a receive-buffer macro reaches the fabric as good data, because the verdict uses the
   arrival CRC and the error pattern, never the buffer read; only memory BIST finds it.
 - After a reset of both domains the link tag restarts at zero, which the specification states as
