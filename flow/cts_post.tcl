@@ -84,9 +84,11 @@ dict for {inst_name pins} $sram_pins {
 
 # Late gated trees one level up
 # The builder balances gated trees coarsely, and the deepest (the 256 fabric_q registers behind
-# one gate, three buffer levels) lands about 30 ps after the mean. A gate of 200 registers or more
-# that average over 20 ps late is moved from its leaf onto the net that feeds the leaf. Small
-# late gates are left alone, since their registers sit on internal paths only.
+# one gate, three buffer levels) lands about 30 ps after the mean, and so can the 32-register
+# lane gates of the PHY input register. A gate whose registers average over 20 ps late is moved
+# from its leaf onto the net that feeds the leaf if it has 200 registers or more, or if most of
+# them are port registers. Other small late gates are left alone, since their registers sit on
+# internal paths only.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -108,17 +110,47 @@ proc gated_registers {net} {
   }
   return $found
 }
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(phy|fab)_} [$bterm getName]]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $pending]} {incr depth} {
+      set next {}
+      foreach net $pending {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isSequential]} {
+            dict set found [$inst getName] 1
+          } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {$input && [$iterm isInputSignal]} {
+              lappend next [[$inst findITerm Y] getNet]
+            } elseif {!$input && [$iterm isOutputSignal]} {
+              lappend next [[$inst findITerm A] getNet]
+            }
+          }
+        }
+      }
+      set pending $next
+    }
+  }
+  return $found
+}
+set ports [port_registers $block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set times {}
+  set at_ports 0
   foreach name [gated_registers $gated] {
     if {[dict exists $latency $name]} { lappend times [dict get $latency $name] }
+    if {[dict exists $ports $name]} { incr at_ports }
   }
   if {![llength $times]} continue
   set late [expr {([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $clock_means slow]) * 1e12}]
-  if {$late < 20 || [llength $times] < 200} continue
+  if {$late < 20 || ([llength $times] < 200 && 2 * $at_ports < [llength $times])} continue
   set clock_pin [$inst findITerm CLK]
   set leaf [driver [$clock_pin getNet]]
   if {![regexp {^clkbuf_leaf_} [$leaf getName]]} continue
@@ -145,6 +177,31 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $old
   $input connect $feed
 }
+
+# Output drivers beside their pins
+# The Liberty view of the block has one load axis, at the driver, so it cannot carry the
+# delay of the outside load through a long wire from the driver to the pin (3 to 7 ps on
+# fab_tx_ready, apb_pready and apb_pslverr in the views of k2-flow2). An output buffer more
+# than 10 um from its pin is moved beside it.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set buffer [driver [$bterm getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) < 10 * $dbu} continue
+  set master [$buffer getMaster]
+  set x [expr {max([$core xMin], min($pin_x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($pin_y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "Output buffers moved beside their pins: $moved"
 detailed_placement
 
 # Port budgets from the built tree
