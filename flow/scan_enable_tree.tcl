@@ -86,7 +86,7 @@ foreach key [lsort [dict keys $bins]] {
   for {set first 0} {$first < [llength $members]} {incr first $size} {
     set group [lrange $members $first [expr {$first + $size - 1}]]
     lassign [centroid $group] x y
-    set buffer [place_buffer $block $leaf_master scan_enable_leaf_$leaf_count $x $y]
+    set buffer [place_buffer $block $leaf_master scan_enable_leaf_buffer_$leaf_count $x $y]
     set net [odb::dbNet_create $block scan_enable_leaf_$leaf_count]
     foreach sink $group {
       set iterm [lindex $sink 2]
@@ -109,7 +109,7 @@ set region_count 0
 foreach key [lsort [dict keys $regions]] {
   set members [dict get $regions $key]
   lassign [centroid $members] x y
-  set buffer [place_buffer $block $region_master scan_enable_region_$region_count $x $y]
+  set buffer [place_buffer $block $region_master scan_enable_region_buffer_$region_count $x $y]
   set net [odb::dbNet_create $block scan_enable_region_$region_count]
   [$buffer findITerm Y] connect $net
   foreach leaf $members {
