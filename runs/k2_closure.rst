@@ -190,3 +190,64 @@ Not checked yet: idle power and timing need a new build from floorplan to GDS, a
 simulation and the sign-off equivalence check were not part of this run. The enable arrival
 times above have no clock tree, and an ICG's clock arrives earlier than its flops' clock, so the
 enables must be checked again after the tree.
+
+Setup margin
+------------
+
+The flow repaired setup to zero slack on estimated parasitics (``SETUP_SLACK_MARGIN = 0``), so
+the routed block landed on either side of zero: +0.4 ps after global route in ``k2-grt2`` and
+-1.4 ps at the same kind of endpoint in ``k2-signoff2``. The margin is now 20 ps at the tree and
+at global route, which covers that gap with room for the router's detours, and the ECO repairs
+on the routed block's extraction with 15 ps. The endpoint itself is fixed in the RTL (section
+"Lane-wise beat registers" below): no single control flop drives the 256-bit select and the
+whole remainder any more.
+
+Scan-enable tree
+----------------
+
+Timing-driven placement buffered the enable's 9,200 pins itself, into nets of up to 70 pins
+(``place*`` buffers up to BUFx10), and the scan reorder after the tree restitched the scan data
+nets after the last slew repair. Routed, eight pins at SS and 28 at FF ended up to 0.329 ns
+against 0.32 ns. Three changes:
+
+* ``flow/scan_enable_tree.tcl``, run after the chains are stitched, takes out those buffers and
+  hangs every enable pin on a BUFx4f leaf of at most 24 pins in an 18 um bin, the leaves on 24
+  BUFx8 region buffers of 40 um, and those on the port's own buffer::
+
+      Scan enable: 9276 pins on 424 leaves and 24 regional buffers
+
+* ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20% for every repair_design of the flow (placement and
+  global route).
+* The reorder's nets get that repair at global route. A repair_design in the tree step itself,
+  right after the reorder, stopped on a pin that the reorder had taken away (``ORD-2018``), so it
+  was left out there.
+
+ECO stage
+---------
+
+The ECO of ``k2-flow2`` (24 to 26 cells changed, 19 slew buffers on 11 nets, setup and hold
+resizes, wires of about 1,000 nets taken up) ran three ways. The router's log gives the cause of
+the whole-block reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - router's first pass
+     - result
+   * - one session, ``pin_access`` then ``detailed_route``
+     - stopped after 4 minutes with ``DRT-1231`` on ``eval_crc_term[7]/SE``
+     - the retry in the same session read all 664,022 guides, assigned 520,000 tracks and
+       left 13,985 markers at 20%: the whole block again, stopped
+   * - fresh session (``k2-eco2``), nets around that pin taken up as well
+     - 26 minutes at six threads, 31 GB, 2,923 markers
+     - 433 markers at 70% of the first iteration, stopped to free the machine for the main route
+
+After an error the router's state in the session is lost, and the next ``detailed_route`` treats
+every net as new. The flow's own antenna repair calls the router a second time without an error
+in between, so it keeps the routes. In a fresh session the routes are kept, but the first pass
+still visits the whole block, as it does after each antenna repair. ``flow/eco.tcl`` therefore
+writes the blocked pin to a file and ends, and the Makefile starts the next attempt afresh (up to
+four). The fresh ``pin_access`` call is gone. An ECO that changes nothing keeps the routed block
+as it is, and the repairs only resize or add cells, since pin swaps, clones and removed buffers
+change nets on cells that the reroute would not take up.
