@@ -243,8 +243,8 @@ the whole-block reroute:
      - 26 minutes at six threads, 31 GB, 2,923 markers
      - 433 markers at 70% of the first iteration, stopped to free the machine for the main route
 
-After an error the router's state in the session is lost, and the next ``detailed_route`` treats
-every net as new. The flow's own antenna repair calls the router a second time without an error
+After the error, the next ``detailed_route`` in the same session treated every net as new (all
+guides read, a full track assignment, the marker count of a first route). The flow's own antenna repair calls the router a second time without an error
 in between, so it keeps the routes. In a fresh session the routes are kept, but the first pass
 still visits the whole block, as it does after each antenna repair. ``flow/eco.tcl`` therefore
 writes the blocked pin to a file and ends, and the Makefile starts the next attempt afresh (up to
