@@ -1108,14 +1108,50 @@ exactly that. The run keeps to 20 MHz, and the interface specifies 100 MHz.
 What no test reaches
 --------------------
 
-One mutant survives. It sets the enable of the receive framing's beat count to 1, so that the
-count also loads outside a flit (``valid_q | in_flit_q`` stuck at 1 in ``misti_rx_framing``).
-Outside a flit the count is read only through the beat index, and the index matters only while
-a beat is valid. There the only valid beat is a start beat, which forces index 0 and reloads the
-count to 0, so a start from any ``phy_rx`` pattern erases what the count did before. The count's
-value between flits therefore reaches no port, no register and no macro access. It shows only
-on the receive macros' write address pins while their write enable is low, which the
-specification leaves free. No test can catch it, and it stays listed as a survivor.
+Four mutants survive. None of them can change a port, a register or a macro access, for the
+reasons below, so no test can catch them and they stay listed as survivors.
+
+The first sets the enable of the receive framing's beat count to 1, so that the count also loads
+outside a flit (``valid_q | in_flit_q`` stuck at 1 in ``misti_rx_framing``). Outside a flit the
+count is read only through the beat index, and the index matters only while a beat is valid.
+There the only valid beat is a start beat, which forces index 0 and reloads the count to 0, so a
+start from any ``phy_rx`` pattern erases what the count did before. The count's value between
+flits therefore reaches no port, no register and no macro access. It shows only on the receive
+macros' write address pins while their write enable is low, which the specification leaves free.
+
+The second lets the BIST compare of a replay macro wrapper also judge reads whose check bit is
+low (``command_check_q`` stuck at 1 in ``misti_replay_ram``). The BIST controller drives the
+enable, the write enable and the check bit from registers of one process with one reset, and in
+every cycle the check bit equals enable and not write (``replay_ce_q`` is ``running``, ``we_q``
+is ``running && !reading`` and ``check_q`` is ``running && reading``). The wrapper's command
+stage takes all three on the same edges, so every read command already carries its check bit
+and the mutant adds no compare. Before the first run the stage may hold any value, but every
+run clears the fail flags for four cycles before its first read, and the flags are taken into
+BIST_STATUS only when the run ends.
+
+The third lets the link state machine take a partner tag in the cycle in which it leaves DOWN,
+as it would in RUN (``state_q[1]`` inverted in the DOWN item of the ``take_tag_d`` logic in
+``misti_link_state``). A tag is taken only with a received header (``peer_valid``). The receive
+control reports no header while the link state is DOWN, and ``peer_valid`` is the registered
+report, so it can be high in the cycle that leaves DOWN only if the state was not DOWN one cycle
+earlier. The state would then have entered DOWN and left it on consecutive edges, which needs
+``link_enable`` low for exactly one cycle. That cannot happen, because ``link_enable`` is the
+CTRL enable bit masked by BIST busy. The enable bit changes only when a CTRL write is applied,
+and the link side applies one write per request and acknowledge handshake. A BIST run holds busy
+for about 2,570 cycles and starts only with the link disabled. A link reset clears
+``peer_valid`` together with the state. The changed arm therefore never sees a header.
+
+The fourth lets the transmit CRC state step in every cycle, also without a beat
+(``slice_valid_q`` stuck at 1 as the enable of ``state_q`` in ``misti_tx_crc``). The state is
+read in three places: by the next beat of the same new flit, by the field stage in the cycle
+after beat slot 7, and as the spare word that the replay buffer writes in that same cycle. A
+flit's stage runs its eight beat slots on consecutive cycles, and whether the flit is new is
+fixed at its grant, because the next grant comes no earlier than slot 7. So the slices of a new
+flit are valid without a gap, and in every cycle that reads the state it was written on the edge
+before, by a valid slice or, for a null or replayed flit, by the load in slot 7. The extra steps
+change the state only after it has been read, and the first beat of the next new flit starts
+from the initial value instead of the state. A link reset clears the stage, the header valid and
+the write counter together, so no read follows a step that the reset cut short.
 
 The test-mode arm of the reset synchronizer's output multiplexer is not covered, because the
 bench holds ``test_mode`` at 0 as functional use requires. The scan shift simulation of the

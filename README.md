@@ -113,10 +113,12 @@ The block is not signed off. `signoff/pending` lists each miss of the last full 
   second needs an RTL change.
 - `runs/signoff.csv` has no recorded run yet, so the `record` check fails until a full run on
   the ECO database is recorded.
-- Mutants: one survivor remains, the receive framing's beat count reloading outside a flit. It
-  changes only the receive macros' write address while their write enable is low, so no test
-  can catch it (specification, Verification). The macro models now check spare-word accesses
-  and single reads of each receive word, which catch the other two former survivors.
+- Mutants: four survivors remain (17, 10, 11 and 110 of the current draw), and none can change a
+  port, a register or a macro access (specification, Verification). They are the receive
+  framing's beat count reloading outside a flit, a replay macro's BIST compare ignoring the check
+  bit that every BIST read already carries, a partner tag taken when the link leaves DOWN, where
+  no received header can arrive, and the transmit CRC state stepping in cycles after its last
+  read.
 - One branch is not covered and not excluded: the test-mode arm of the reset synchronizer's
   output mux (scan only).
 - The APB side can miss a short link reset, and then not send CTRL again, if `apb_clk` runs
