@@ -74,3 +74,73 @@ The model checks also build in Icarus, which the four-state simulation uses, and
 trial saw both of them fire. Not checked here are the gate-level runs of the bench with the new
 checks (``gatesim``) and the four-state simulation itself, which need the synthesized and final
 netlists.
+
+Survivors of the draw after the lane-wise change
+------------------------------------------------
+
+Runs ``so_func`` (commit ``89775bb``) and ``so_mut2`` (commit ``8689d16``, with the same RTL and
+bench) of the same command.
+
+The lane-wise RTL change moved the mutant draw, and ``so_func`` left three new survivors beside
+mutant 17. We read each of them against the RTL and found that none can change a port, a
+register or a macro access, so each has an argument in the specification (Verification, What no
+test reaches) instead of a new test, and the README lists all four. A check that no mutant of
+this kind can fail would assert nothing, so the bench is unchanged and ``so_mut2`` draws the same
+50 mutants with the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``so_func``
+     - ``so_mut2``
+   * - bench
+     - 12 runs pass
+     - 12 runs pass
+   * - mutants, all modules
+     - 27 of 30 (survivors 10, 11 and 17)
+     - 27 of 30 (survivors 10, 11 and 17)
+   * - mutants, control logic
+     - 19 of 20 (survivor 110)
+     - 19 of 20 (survivor 110)
+   * - lines
+     - 1,077 of 1,077
+     - 1,077 of 1,077
+   * - branches
+     - 611 of 612 (99.84%)
+     - 611 of 612 (99.84%)
+
+.. list-table:: New survivors
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - mutant
+     - change
+     - why no port or macro access shows it
+   * - 10
+     - ``misti_replay_ram.sv:39``, ``command_check_q`` stuck at 1 in replay wrapper 3
+     - the BIST controller sets the check bit on exactly the read commands, so the compare sees
+       no extra read
+   * - 11
+     - ``misti_link_state.sv:59``, DOWN decode of ``take_tag_d`` changed, so leaving DOWN takes
+       a tag as RUN does
+     - no received header can arrive in the cycle that leaves DOWN, because the receive control
+       reports none while DOWN and ``link_enable`` is never low for a single cycle
+   * - 110
+     - ``misti_tx_crc.sv:84``, ``slice_valid_q`` stuck at 1 as the enable of ``state_q``
+     - every read of the CRC state (next beat, field stage, spare word) follows a valid slice or
+       a load on the edge before, so the extra steps are never read
+
+The arguments rest on three conditions, which we asserted in a local copy of the RTL outside the
+repository and ran with all twelve bench runs from the all-ones start that the sign-off uses. The
+BIST check bit equals enable and not write in every cycle after reset. The link state is never
+DOWN with ``link_enable`` and ``peer_valid`` both high. The CRC state is written on the edge
+before each field stage cycle, each spare-word write and each chained beat. All runs passed with
+no assertion failure. The counts show that the conditions were exercised: 7,705 BIST cycles in
+``bist``, 9 exits from DOWN in ``link_reset`` (none with a header even in the first INIT_REQ
+cycle), and 17,190 reads of the CRC state with 2,392 spare-word writes in ``link_reset``. To see
+that the assertions were live we negated the field stage condition, and ``idle`` then failed at
+once with ``Assertion failed in misti_fec_tb.dut.u_tx_path.u_crc.inv_field``.
+
+Not done: no formal proof of the three conditions. The sign-off's own equivalence proof left
+all four survivors undecided, and its logs for them are empty. The gate-level runs were not repeated either.
