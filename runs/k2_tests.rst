@@ -84,9 +84,9 @@ bench) of the same command.
 The lane-wise RTL change moved the mutant draw, and ``so_func`` left three new survivors beside
 mutant 17. We read each of them against the RTL and found that none can change a port, a
 register or a macro access, so each has an argument in the specification (Verification, What no
-test reaches) instead of a new test, and the README lists all four. A check that no mutant of
-this kind can fail would assert nothing, so the bench is unchanged and ``so_mut2`` draws the same
-50 mutants with the same verdicts.
+test reaches) instead of a new test, and the README lists all four. A bench check aimed at them
+could never fail, so the bench is unchanged and ``so_mut2`` draws the same 50 mutants with the
+same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -132,15 +132,24 @@ this kind can fail would assert nothing, so the bench is unchanged and ``so_mut2
        a load on the edge before, so the extra steps are never read
 
 The arguments rest on three conditions, which we asserted in a local copy of the RTL outside the
-repository and ran with all twelve bench runs from the all-ones start that the sign-off uses. The
-BIST check bit equals enable and not write in every cycle after reset. The link state is never
-DOWN with ``link_enable`` and ``peer_valid`` both high. The CRC state is written on the edge
-before each field stage cycle, each spare-word write and each chained beat. All runs passed with
-no assertion failure. The counts show that the conditions were exercised: 7,705 BIST cycles in
-``bist``, 9 exits from DOWN in ``link_reset`` (none with a header even in the first INIT_REQ
+repository and ran with all twelve bench runs from the all-ones start that the sign-off uses.
+The BIST check bit equals enable and not write in every cycle after reset. The link state is
+never DOWN with ``link_enable`` and ``peer_valid`` both high. The CRC state is written on the
+edge before each field stage cycle, each spare-word write and each chained beat. All runs passed
+with no assertion failure. The counts show that the conditions were exercised: 7,705 BIST cycles
+in ``bist``, 9 exits from DOWN in ``link_reset`` (none with a header even in the first INIT_REQ
 cycle), and 17,190 reads of the CRC state with 2,392 spare-word writes in ``link_reset``. To see
 that the assertions were live we negated the field stage condition, and ``idle`` then failed at
 once with ``Assertion failed in misti_fec_tb.dut.u_tx_path.u_crc.inv_field``.
 
-Not done: no formal proof of the three conditions. The sign-off's own equivalence proof left
-all four survivors undecided, and its logs for them are empty. The gate-level runs were not repeated either.
+We also built the three mutants in local copies (mutant 10 in all eight replay wrappers, not
+only in wrapper 3), with a hash of every top-level output on each edge of its clock and of every
+macro input pin on each macro clock edge, and compared them with the unchanged RTL over all
+twelve runs. All 36 hash sets matched the unchanged RTL exactly. The same hashes do see a change
+that reaches only macro pins: mutant 17 built the same way changed the hashes of all four
+receive macros in ``idle``, ``errors``, ``link_reset`` and ``protocol``, and nothing else, as
+its argument says.
+
+Not done: no formal proof of the three conditions. The sign-off's own equivalence proof left all
+four survivors undecided, and its logs for them are empty. The gate-level runs were not repeated
+either.
