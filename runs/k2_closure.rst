@@ -62,8 +62,23 @@ The tree alone leaves idle at 20%, so the beat registers' loads are the larger s
 
 In ``k2-cts-b`` no gated tree of 200 registers or more lands 20 ps after the mean, so the
 post-tree script of ``flow/cts_post.tcl`` moves no clock gate, and no delay buffer stands ahead of
-the ungated register tree for it to take out. Both moves stay in the script, since they depend on
-the netlist and placement, and the tree step's log says whether either was made.
+the ungated register tree for it to take out. On the lane-wise netlist (run ``k2-flow3``) the
+picture changed. The input register's lane gates have 32 registers each, and three of its lanes
+landed 30 to 36 ps after the mean at the slow corner, outside the port band. A late gate whose
+registers are mostly port registers now moves up a level like the large ones, and the tree step
+moved seven lane gates and took out one delay buffer::
+
+    Clock gate _115016_ (32 registers, +34.2 ps) moved from clkbuf_leaf_19_link_clk to delaynet_16_link_clk
+    Delay buffer delaybuf_38_link_clk taken out ahead of clkbuf_regs_0_link_clk
+
+With placement parasitics the PHY port registers then lie within -6.9 to +21.9 ps of the mean and
+the fabric ones within -8.6 to +18.9 ps, at both corners.
+
+The sink and trunk buffers are now sized, but each subtree's root takes the root buffer, so
+357 BUFx16f remain at the roots of the gated subtrees. Naming BUFx8 as the tree buffer
+(``k2-cts-d``) changed nothing there, and a BUFx12f root (``k2-cts-f``) took the clock group at
+idle from 2.06 to 1.98 mW and the hold buffers from 2,880 to 2,673 on the same placement. That
+came after the build below had been started, and is the next step for the tree.
 
 Lane-wise beat registers
 ------------------------
