@@ -14,7 +14,8 @@ of the tree of ``k2-flow2`` was a BUFx16f (825 of them)::
     [INFO CTS-0050] Root buffer is BUFx16f_ASAP7_75t_L.
     [INFO CTS-0051] Sink buffer is BUFx16f_ASAP7_75t_L.
 
-Runs ``k2-cts-a`` to ``k2-cts-c`` built the tree again on the placed database of ``k2-flow2``
+Runs ``k2-cts-a`` to ``k2-cts-c`` (commit ``91124cc``, tree settings on the command line) built the
+tree again on the placed database of ``k2-flow2``
 (same netlist, same post-tree script), with the sink buffer named and smaller trunk buffers. Power
 is from ``scripts/check_power_ratio`` on each tree database, with placement parasitics and the
 gate-level activity of the ``k2-flow2`` final netlist, so the tree's new buffers take their
@@ -266,3 +267,47 @@ writes the blocked pin to a file and ends, and the Makefile starts the next atte
 four). The fresh ``pin_access`` call is gone. An ECO that changes nothing keeps the routed block
 as it is, and the repairs only resize or add cells, since pin swaps, clones and removed buffers
 change nets on cells that the reroute would not take up.
+
+Build with every fix
+--------------------
+
+Run ``k2-flow3``: ``make cts``, then global and detailed route, from synthesis in an empty build
+folder, at commit ``868b434`` (lane-wise RTL, sized tree, scan-enable tree, margins), eight
+threads. The tree step was run again twice before global route, once for the lane-gate move and
+the output buffers (``8689d16``), and once from global placement after the scan-enable tree's
+buffers and nets got different names (``868b434``). Placement and tree came out identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``k2-flow2``
+     - ``k2-flow3``
+   * - clock tree: BUFx16f / smaller tree buffers
+     - 825 / 0
+     - 553 / 393
+   * - hold buffers after the tree, after global route
+     - 2,224, 135
+     - 2,866, 95
+   * - setup after the tree, after global route (ps, estimated)
+     - +0.7, +0.4
+     - +21.2, +21.5
+   * - slew repair at global route (20% margin)
+     - n/a
+     - 210 buffers on 77 nets
+   * - global route overflow, usage
+     - 0
+     - 0, 24.8%
+   * - detailed route
+     - 62 min, 14,300 markers first
+     - 75 min, 15,391 markers first, 0 after six passes
+   * - idle power on the tree database (placement parasitics)
+     - 21.2%
+     - 16.3% (5.64 of 34.54 mW), partial 36.2%
+
+The first pass of the detailed router took 30 minutes against 17, with the same global-route
+adjustments. Its first-pass markers were no more numerous, so the time went into the denser
+tree and slew repair, and was not looked into further.
+
+The ``ir`` check cannot judge the grid before routing: on the global-route database it stopped
+with "extraction found no routed net". The grid was therefore judged on the routed block only.

@@ -228,3 +228,73 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_views.rst
+   * - k2-cts-a
+     - 91124cc
+     - clock tree on k2-flow2's placement, BUFx4 leaves
+     - +0.2
+     - 0
+     - +10.0 after 2,728 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-cts-b
+     - 91124cc
+     - clock tree on k2-flow2's placement, BUFx6f leaves (taken)
+     - +0.3
+     - 0
+     - +10.0 after 2,880 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-cts-c
+     - 91124cc
+     - clock tree on k2-flow2's placement, automatic clusters
+     - +0.1
+     - 0
+     - +10.0 after 3,308 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-cts-f
+     - 868b434
+     - clock tree on k2-flow2's placement, BUFx12f roots
+     - +20.3
+     - 0
+     - +10.0 after 2,673 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-flow3
+     - 868b434
+     - synthesis to clock tree, lane-wise netlist
+     - +21.2
+     - 0
+     - +10.0 after 2,866 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-grt3
+     - 868b434
+     - global route
+     - +21.5
+     - 0
+     - +10.0 after 95 more
+     - 0
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-drt3
+     - 868b434
+     - detailed route, 88 minutes to GDS on eight threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (15,391 in the first pass)
+     - n/a
+     - k2_closure.rst
