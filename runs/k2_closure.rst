@@ -300,14 +300,13 @@ buffers and nets got different names (``868b434``). Placement and tree came out 
      - 0, 24.8%
    * - detailed route
      - 62 min, 14,300 markers first
-     - 75 min, 15,391 markers first, 0 after six passes
+     - 81 min, 15,391 markers after the first pass, 0 after the fifth
    * - idle power on the tree database (placement parasitics)
      - 21.2%
      - 16.3% (5.64 of 34.54 mW), partial 36.2%
 
 The first pass of the detailed router took 30 minutes against 17, with the same global-route
-adjustments. Its first-pass markers were no more numerous, so the time went into the denser
-tree and slew repair, and was not looked into further.
+adjustments and a similar marker count. The cause was not looked into.
 
 The ``ir`` check cannot judge the grid before routing: on the global-route database it stopped
 with "extraction found no routed net". The grid was therefore judged on the routed block only.

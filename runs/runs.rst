@@ -290,11 +290,11 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - k2_closure.rst
    * - k2-drt3
      - 868b434
-     - detailed route, 88 minutes to GDS on eight threads
+     - detailed route (81 min) to GDS, eight threads
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 (15,391 in the first pass)
+     - 0 (15,391 after the first pass)
      - n/a
      - k2_closure.rst
