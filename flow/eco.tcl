@@ -26,15 +26,18 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The margins cover the difference between this extraction and sign-off's, which sets its own
-# via resistances.
+# Setup keeps a margin for the difference between this extraction and sign-off's, which sets
+# its own via resistances. Slew, capacitance and hold are repaired to their limits only. This
+# session reads both corners at once and saw hold 4 ps worse than sign-off's one-corner run
+# (+3.8 against +7.9 ps on k2-flow3), and each repaired cell costs a reroute whose first passes
+# cover the whole block.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 # Pin swaps, clones and removed buffers change nets on cells that stay as they are, which the
 # reroute below would not find, so repair only resizes and adds cells.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Only new and resized cells move in legalization
 set changed {}
