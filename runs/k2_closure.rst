@@ -310,3 +310,38 @@ adjustments and a similar marker count. The cause was not looked into.
 
 The ``ir`` check cannot judge the grid before routing: on the global-route database it stopped
 with "extraction found no routed net". The grid was therefore judged on the routed block only.
+
+ECO on the routed block
+-----------------------
+
+Run ``k2-eco3`` (commit ``b1c5191``): ``flow/eco.tcl`` on ``k2-drt3`` with its extracted SPEF,
+margins of 15 ps for setup, 5 ps for hold and 10% for slew and capacitance::
+
+    worst slack max 32.6066
+    worst slack min 3.8193
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    ECO: 2 cells new or resized
+    ECO: wires of 83 nets taken up
+
+The router's first pass took 24 minutes and left 667 markers, the second 25 minutes and 501,
+and the run was stopped in the third. In the meantime a trial sign-off of the same routed block
+before the ECO (``k2-signoff3-trial``, the sign-off configuration with the base database's
+paths, stopped after the timing checks to free memory for the router) passed setup, hold and
+slew in every mode and corner, with hold at +7.9 ps at the fast corner where the ECO's session,
+with both corners loaded, read +3.8 ps. The ECO's hold and slew margins had therefore taken two
+cells that sign-off passes, at the price of a reroute. Slew, capacitance and hold are now repaired
+to their limits and setup keeps 15 ps (commit ``9d56ccd``).
+
+Run ``k2-eco4`` (commit ``9d56ccd``): the same ECO with those margins changed nothing, kept the
+routes, refilled the block and wrote its report, SPEF and GDS in 9 minutes::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 0 cells new or resized
+    ECO: nothing to reroute
+
+The reroute of an ECO that does change cells was therefore not seen to converge on this block,
+and it stays the weak point of the stage: each attempt costs at least two full-block router
+passes of about 25 minutes.
