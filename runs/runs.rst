@@ -298,3 +298,23 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (15,391 after the first pass)
      - n/a
      - k2_closure.rst
+   * - k2-eco3
+     - b1c5191
+     - ECO with 15 ps, 5 ps and 10% margins (stopped in the router)
+     - +32.6 (ECO's extraction)
+     - 0
+     - +3.8 (both corners in one session)
+     - n/a
+     - 501 after the second pass
+     - n/a
+     - k2_closure.rst
+   * - k2-eco4
+     - 9d56ccd
+     - ECO to the limits: nothing changed, final database
+     - +32.6 (ECO's extraction)
+     - 0
+     - +3.8 (both corners in one session)
+     - n/a
+     - 0
+     - n/a
+     - k2_closure.rst
