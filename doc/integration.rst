@@ -378,14 +378,10 @@ reordered after the clock tree. Chains 0 to 7 are clocked by ``link_clk`` and ch
      - clock
      - flops
      - returns bits
-   * - 0, 2, 4, 6
+   * - 0 to 7
      - ``link_clk``
-     - 1,132
+     - 1,134
      - as shifted in
-   * - 1, 3, 5, 7
-     - ``link_clk``
-     - 1,131
-     - inverted
    * - 8
      - ``apb_clk``
      - 109
@@ -399,13 +395,13 @@ To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1 and run both clocks at 10
 tester may take up to 2 ns after the clock edge to drive each ``scan_in``, and it must sample
 each ``scan_out`` no later than 2 ns before the next edge. ``test_mode`` bypasses both reset
 synchronizers, so the resets act directly from their pins. Loading the longest chain takes
-1,132 cycles, about 11.3 us. Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, at the
+1,134 cycles, about 11.3 us. Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, at the
 shift frequency. The clock gates take ``scan_en`` as their test enable, so every gate is open
 during shift.
 
 ``scripts/scan_shift_sim`` traces every chain of the final netlist from its pins and shifts all
-nine together for 2,328 cycles in simulation. On the final netlist of ``k2-flow2`` it found all
-9,161 scan flops on the nine chains, in the flow's order, with no bit wrong. The two flops of
+nine together for 2,332 cycles in simulation. On the final netlist of ``k2-eco4`` it found all
+9,181 scan flops on the nine chains, in the flow's order, with no bit wrong. The two flops of
 each reset synchronizer have no scan twin and are on no chain.
 
 Power by workload
@@ -429,32 +425,34 @@ one payload flit in four on a clean channel.
      - limit
      - run
    * - full load
-     - 35.55
-     - 5.74
+     - 35.81
+     - 5.72
      - 44.78
      - 100%
      -
-     - ``k2-flow2``
+     - ``k2-eco4``
    * - partial load
-     - 14.27
-     - 3.84
+     - 13.15
+     - 3.14
      - 44.65
-     - 40.1%
+     - 36.7%
      - 45%
-     - ``k2-flow2``
+     - ``k2-eco4``
    * - idle
-     - 7.75
-     - 3.19
+     - 6.03
+     - 2.26
      - 44.60
-     - 21.8%
+     - 16.8%
      - 18%
-     - ``k2-flow2``
+     - ``k2-eco4``
 
 The macro figures come from the stand-in macros' Liberty and are estimates. They hardly change
 between workloads, so that Liberty does not follow the macro enables. The specification's own
 estimate is 2.5 mW for each enabled replay macro, 2.0 mW for each enabled receive macro and
-0.02 mW in standby. The figures of run ``k2-flow2`` are from the database before the ECO and
-will be replaced by those of the final database.
+0.02 mW in standby, which counted from the enable cycles of each workload gives 17.15 mW at full
+load, 10.41 mW at partial load and 7.17 mW at idle. At idle no replay macro is enabled, and at
+partial load the replay macros are enabled for 4,536 macro cycles (summed over the eight) in a
+window of 5,000 cycles.
 
 Views
 =====
