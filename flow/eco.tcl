@@ -27,10 +27,8 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Setup keeps a margin for the difference between this extraction and sign-off's, which sets
-# its own via resistances. Slew, capacitance and hold are repaired to their limits only. This
-# session reads both corners at once and saw hold 4 ps worse than sign-off's one-corner run
-# (+3.8 against +7.9 ps on k2-flow3), and each repaired cell costs a reroute whose first passes
-# cover the whole block.
+# its own via resistances. Slew, capacitance and hold are repaired to their limits only, since
+# every repaired cell costs a reroute whose first passes cover the whole block.
 remove_fillers
 global_route -start_incremental
 repair_design

@@ -329,10 +329,12 @@ The router's first pass took 24 minutes and left 667 markers, the second 25 minu
 and the run was stopped in the third. In the meantime a trial sign-off of the same routed block
 before the ECO (``k2-signoff3-trial``, the sign-off configuration with the base database's
 paths, stopped after the timing checks to free memory for the router) passed setup, hold and
-slew in every mode and corner, with hold at +7.9 ps at the fast corner where the ECO's session,
-with both corners loaded, read +3.8 ps. The ECO's hold and slew margins had therefore taken two
-cells that sign-off passes, at the price of a reroute. Slew, capacitance and hold are now repaired
-to their limits and setup keeps 15 ps (commit ``9d56ccd``).
+slew in every mode and corner. Its worst hold was +3.8 ps at the fast corner, the same endpoint
+and figure that the ECO read, so the ECO's 5 ps hold margin and 10% slew margin had taken two
+cells that sign-off passes, at the price of a reroute that would not have finished in time for
+a full sign-off in this session. Slew, capacitance and hold are now repaired to their limits
+and setup keeps 15 ps (commit ``9d56ccd``). The hold margin at the fast corner is therefore
++3.8 ps at sign-off, less than the 5 ps that the flow aims for.
 
 Run ``k2-eco4`` (commit ``9d56ccd``): the same ECO with those margins changed nothing, kept the
 routes, refilled the block and wrote its report, SPEF and GDS in 9 minutes::
