@@ -89,6 +89,11 @@ says that the block is not signed off.
 Figures of the release
 ======================
 
+The figures come from the last full sign-off, run on a build made stage by stage in the working
+build folder from the committed files of commits ``868b434`` to ``9d56ccd``. A clean-checkout
+``make signoff`` of the release commit has not been run yet, so the release is not signed off
+and goes out from this routed database with the two misses below.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -97,38 +102,38 @@ Figures of the release
      - figure
      - limit
    * - full run
-     - to be filled from the last full run
+     - ``k2-signoff3`` on the database after the ECO (``k2-eco4``)
      -
    * - commit
-     - to be filled from the last full run
+     - ``9d56ccd``
      -
    * - sign-off verdict
-     - to be filled from the last full run
+     - SIGNOFF FAIL (clock-pin slew; three stale pending rows, since removed)
      - SIGNOFF PASS
    * - setup slack, slow corner, all modes
-     - to be filled from the last full run
+     - +32.6 ps (func and bist), +4,545 ps (shift)
      - 0 ps
    * - hold slack, fast corner, all modes
-     - to be filled from the last full run
+     - +3.8 ps
      - 0 ps
    * - worst slew
-     - to be filled from the last full run
+     - within the Liberty limits at every corner; clock pins up to 94.1 ps at TT against 60 ps
      - 0.32 ns
    * - static drop VDD and VSS
-     - to be filled from the last full run
+     - 2.16% and 2.55%
      - 2.4%
    * - idle power against full load
-     - to be filled from the last full run
+     - 16.8%
      - 18%
    * - partial-load power against full load
-     - to be filled from the last full run
+     - 36.7%
      - 45%
    * - DRC and LVS
-     - to be filled from the last full run
+     - clean
      - clean
    * - view checks
-     - to be filled from the last full run
+     - all 21 pass
      - all pass
    * - open items in ``signoff/pending``
-     - to be filled from the last full run
+     - clock-pin slew at TT, static drop on VSS
      - none

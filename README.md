@@ -9,44 +9,50 @@ kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
 ![Routed misti_fec](doc/images/misti_fec_routed.png)
 
-Routed block, run `k2-flow2` (commit `211aa9c`), M2 to M9 drawn from its GDS, before the ECO, by
-`scripts/routed_image.py` (`make image-routed`): replay macros in the north-west and receive macros in the north-east (the
-dark areas, since the macro models have no layout), with the M8 and M9 supply mesh drawn as
-outlines over the signal routing.
+Routed block after the ECO, run `k2-eco4` (commit `9d56ccd`), M2 to M9 drawn from its GDS by
+`scripts/routed_image.py` (`make image-routed`): replay macros in the north-west and receive
+macros in the north-east (the dark areas, since the macro models have no layout), with the M8
+and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: not signed off.** The block is routed, filled and streamed to GDS, and the full sign-off
-(run `k2-signoff2`, before the ECO) passes 25 checks and fails four: one setup endpoint at
--1.4 ps, slews of up to 0.329 ns against 0.32 ns on 8 pins at the slow corner and 28 at the fast
-one, a VSS drop of 2.54% against 2.4%, and the record of figures, since no run has been recorded
-yet. Idle power is 21.8% of full load against
-18%. Each miss stands in `signoff/pending` with its figure and is diagnosed in
-`runs/k2_route.rst`. The ECO that repairs the timing and slew misses (`make eco`) has not yet
-completed a run.
+**Status: not signed off.** The last full sign-off (run `k2-signoff3`, commit `9d56ccd`, on the
+database after the ECO) passes setup and hold in every mode and corner, slew and capacitance,
+DRC, LVS, the bench on RTL and on both netlists (memory BIST included), equivalence, crossings,
+mutants and coverage. It misses two checks: the clock-pin slew at the typical corner (94.1 ps
+against 60 ps on 37 of 9,168 clock pins) and the static drop on VSS (2.55% against 2.4%). Both
+now stand in `signoff/pending` with their cause. The run's verdict was SIGNOFF FAIL: besides
+the clock slew, it failed `slack`, `electrical` and `record` only because `signoff/pending` still
+held rows for the setup and slew misses of `k2-signoff2` and for the missing record, which this
+run no longer had; those rows are gone, and the run's figures are in `runs/signoff.csv`. Every own
+check passes, idle power included (16.8% of full load against 18%).
 
 **RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
+registers and the per-lane control copies (commits `d9489d5` and `1a2510b`) are such changes,
+for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| link clock | 1.0 GHz at SS, all modes, slow and fast corners | setup -1.4 ps at one endpoint in func and bist (19,263 endpoints, extracted parasitics); hold met; shift met | run `k2-signoff2`, `211aa9c` |
-| slew | Liberty limit 0.32 ns | 8 pins at SS and 28 at FF up to 0.329 ns | run `k2-signoff2` |
-| port registers | within 30 ps of the mean clock arrival | met (sign-off `clocks`) | run `k2-signoff2` |
-| receive latency | at most 11 cycles | 10 cycles | bench `workload`, `f02dcc3` |
-| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, `f02dcc3` |
-| bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.7% of branches; mutants 29 of 30 and 18 of 20 | run `k2-signoff2` |
-| cells | ceiling 120,000 | 63,760 synthesized, 74,004 placed without fill | run `k2-signoff2` |
-| SLVT share | at most 32% of instances | 3.77% | `scripts/check_slvt.tcl`, final netlist of `k2-flow2` |
-| clock gating | at least 90% of flops | 94.08% (8,622 of 9,165) | `scripts/check_clock_gating.tcl`, final netlist of `k2-flow2` |
-| idle power | at most 18% of full load | **21.8%** (7.75 of 35.55 mW standard-cell power, extracted parasitics) | `scripts/check_power_ratio`, final netlist of `k2-flow2` |
-| partial-load power | at most 45% of full load | 40.1% (14.27 of 35.55 mW) | `scripts/check_power_ratio`, final netlist of `k2-flow2` |
-| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, RTL of `f02dcc3` |
-| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.17%, **VSS 2.54%** at 80.4 mW (macro power from their Liberty, an estimate) | run `k2-signoff2` |
-| scan | every chain shifts | 9 chains, 9,161 flops, 2,328 cycles without a miss | `scripts/scan_shift_sim`, final netlist of `k2-flow2` |
-| four-state reset | no control output unknown after reset | pass | `scripts/four_state_sim`, final netlist of `k2-flow2` |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff2` |
-| die | 1.4:1 at 50% starting utilization | 219.56 x 158.22 um, 53% of the core with macros after routing | run `k2-signoff2` |
+| link clock | 1.0 GHz at SS, all modes, slow and fast corners | met in func, bist and shift at SS and FF with 30 ps uncertainty and 5% OCV; hold met | run `k2-signoff3`, `9d56ccd` |
+| slew and capacitance | Liberty limits | met at every corner | run `k2-signoff3` |
+| clock-pin slew | at most 60 ps at TT | **94.1 ps** on 37 of 9,168 pins | run `k2-signoff3` |
+| port registers | within the clock check's band of the mean arrival | met (sign-off `clocks`, port skew items) | run `k2-signoff3` |
+| receive latency | at most 11 cycles | 10 cycles | bench `workload`, run `k2-signoff3` |
+| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, run `k2-signoff3` |
+| bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.8% of branches; mutants 27 of 30 and 19 of 20 | run `k2-signoff3` |
+| cells | ceiling 120,000 | 64,408 synthesized | run `k2-signoff3` |
+| die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 | run `k2-signoff3` |
+| SLVT share | at most 32% of instances | 3.82% | `scripts/check_slvt.tcl`, final netlist of `k2-eco4` |
+| clock gating | at least 90% of flops | 93.87% | `scripts/check_clock_gating.tcl`, final netlist of `k2-eco4` |
+| idle power | at most 18% of full load | 16.8% (6.03 of 35.81 mW standard-cell power, extracted parasitics) | `scripts/check_power_ratio`, final netlist of `k2-eco4` |
+| partial-load power | at most 45% of full load | 36.7% (13.15 of 35.81 mW) | `scripts/check_power_ratio`, final netlist of `k2-eco4` |
+| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, RTL at `9d56ccd` |
+| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.16%, **VSS 2.55%** at 80.7 mW (macro power from their Liberty, an estimate) | run `k2-signoff3` |
+| scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss | `scripts/scan_shift_sim`, final netlist of `k2-eco4` |
+| four-state reset | no control output unknown after reset | pass | `scripts/four_state_sim`, final netlist of `k2-eco4` |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff3` |
+| hand-off views | 13 views, each checked against its database or constraints | all 21 checks pass | `make views` on `k2-eco4` |
 
 ## Building and testing
 
@@ -94,25 +100,21 @@ supply fails it, then `signoff run --early` on the placed database, and
 
 ## Open items
 
-The block is not signed off. `signoff/pending` lists each miss of the last full run:
+The block is not signed off. `signoff/pending` lists each miss of the last full run
+(`k2-signoff3`), and `runs/k2_closure.rst` has their diagnosis:
 
-- Setup: one endpoint of the transmit encoder (`stage_kind_q[2]` to `remainder_q[12]`) misses by
-  1.4 ps at the slow corner in func and bist, on extracted parasitics.
-- Slew: 8 pins at the slow corner and 28 at the fast one are up to 9 ps over the 0.32 ns limit,
-  on scan-enable and scan-data nets that the flow had only estimated.
-- Both are what `flow/eco.tcl` repairs. Its run on this database first stopped on a pin without
-  an access point (DRT-1231). With the workaround now in the script the retried route went on,
-  but treated the whole block as new (13,985 markers in its first pass) and was stopped
-  unfinished. No ECO database exists yet.
-- Static drop on VSS is 2.54% against 2.4%, at a cluster of BUFx16f clock leaf buffers; VDD is
-  2.17%. The first grid dropped 18.0% and was rebuilt (see `doc/plan.rst`, Routing and power
-  grid). The macro power comes from the stand-in macros' Liberty, so the drop is an estimate.
-- Idle power is 21.8% of full load against 18%. The clock tree, built of BUFx16f at every level,
-  takes 3.2 mW of the 7.75 mW at idle, and the four 256-bit beat registers load on every null
-  beat. Smaller tree buffers and lane-wise loading only on a change are the planned fixes; the
-  second needs an RTL change.
-- `runs/signoff.csv` has no recorded run yet, so the `record` check fails until a full run on
-  the ECO database is recorded.
+- Clock-pin slew at the typical corner is up to 94.1 ps against 60 ps on 37 of 9,168 clock pins.
+  The worst pin is one of 13 registers on a trunk net of the ungated register tree (a BUFx8
+  over 65 x 110 um). The flow's constraints set no clock-slew limit, so the tree was repaired only
+  against Liberty's. The next build gives the tree step that limit.
+- Static drop on VSS is 2.55% against 2.4%, at a BUFx16f at the root of a gated clock subtree.
+  The leaves and trunk are now sized, but the tree builder gives every subtree root the root
+  buffer, and 357 BUFx16f remain. A BUFx12f root (run `k2-cts-f`) cut the clock power and is the
+  next build's change. The macro power comes from the stand-in macros' Liberty, so the drop is
+  an estimate.
+- An ECO that changes cells reroutes the whole block's first passes (about 25 minutes each). On
+  this build the ECO repairs to the limits and changed nothing; with margins it took two cells
+  and had not converged after 50 minutes.
 - Mutants: four survivors remain (17, 10, 11 and 110 of the current draw), and none can change a
   port, a register or a macro access (specification, Verification). They are the receive
   framing's beat count reloading outside a flit, a replay macro's BIST compare ignoring the check
@@ -123,11 +125,10 @@ The block is not signed off. `signoff/pending` lists each miss of the last full 
   output mux (scan only).
 - The APB side can miss a short link reset, and then not send CTRL again, if `apb_clk` runs
   below about 15 MHz. The interface specifies 100 MHz, and the bench goes down to 20 MHz.
-- The Liberty timing models are early by up to 7.1 ps on the clock-to-output of `fab_tx_ready`,
-  `apb_pslverr` and `apb_pready`, whose drivers sit 11 to 25 ps of wire from their pins (run
-  `k2-views2`, listed in `signoff/pending` as `check_views`). Every other arc agrees with the
-  block's timing to 2 ps. The models carry no on-chip variation, which the chip adds as the
-  integration notes describe.
+- The Liberty timing models carry no on-chip variation, which the chip adds as the integration
+  notes describe. On `k2-views2` three outputs whose drivers sat 11 to 25 ps of wire from their
+  pins came out up to 7.1 ps early in the models; the flow now puts every output buffer beside
+  its pin, and on the final database every arc agrees with the block's timing to 2 ps.
 - A fault in a receive-buffer macro reaches the fabric as good data, because the verdict uses the
   arrival CRC and the error pattern, never the buffer read; only memory BIST finds it.
 - After a reset of both domains the link tag restarts at zero, which the specification states as
