@@ -347,3 +347,67 @@ routes, refilled the block and wrote its report, SPEF and GDS in 9 minutes::
 The reroute of an ECO that does change cells was therefore not seen to converge on this block,
 and it stays the weak point of the stage: each attempt costs at least two full-block router
 passes of about 25 minutes.
+
+Sign-off of the final database
+------------------------------
+
+Run ``k2-signoff3``: ``signoff run signoff/misti_fec.toml --record -j 10`` at commit ``9d56ccd``
+on the database of ``k2-eco4``, 35 minutes::
+
+    PASS  slack ... electrical ... (each failed only on a stale pending row, see below)
+    FAIL  clocks       21 of 24 items passed
+            fail slew/func/TT: 94.057 ps (at most 60), u_rx_path.u_crc.share_first_q$_SDFF_PN0_/CLK; 37 of 9168 pins over
+    OPEN  ir           1 of 2 items passed
+            fail drop/VSS: 2.5453 % (at most 2.4), 17.8 mV at clkbuf_0__059788_ (52.974, 70.74)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... power_mw=80.747 period_ns=1 setup_slack_ns=0.032607 hold_slack_ns=0.003819 ...
+    SIGNOFF FAIL misti_fec (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: ir
+
+``slack``, ``electrical`` and ``record`` failed with "nothing fails under the pending row": the
+rows for the setup and slew misses of ``k2-signoff2`` and for the missing record were still in
+``signoff/pending``. They have been taken out, and the run wrote its figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``k2-signoff2``
+     - ``k2-signoff3``
+   * - setup, slow corner, func and bist
+     - -1.4 ps
+     - +32.6 ps
+   * - hold, fast corner
+     - +4.3 ps
+     - +3.8 ps
+   * - slew over the Liberty limit
+     - 8 pins at SS, 28 at FF
+     - none
+   * - clock-pin slew at TT (limit 60 ps)
+     - passed
+     - 94.1 ps on 37 pins
+   * - static drop VDD, VSS (limit 2.4%)
+     - 2.17%, 2.54%
+     - 2.16%, 2.55%
+   * - power at full load (cells and macros)
+     - 80.4 mW
+     - 80.7 mW
+   * - idle, partial load against full load (own check)
+     - 21.8%, 40.1%
+     - 16.8%, 36.7%
+   * - cell area
+     - 10,975 um2
+     - 10,974 um2
+
+The worst VSS point moved from a cluster of BUFx16f leaves to a single BUFx16f at the root of a
+gated subtree, 10 um away, with the same drop: the leaves are smaller now, but the 357 subtree
+roots are not. The worst VDD point stays at receive macro 3. The tree's clock-pin slew at TT
+was not a figure that the flow looked at: its constraints set no clock-slew limit, and the
+worst pins hang straight on a BUFx8 trunk net over 65 x 110 um. Both are for the next build:
+a BUFx12f subtree root (run ``k2-cts-f``) and a clock-slew limit of 60 ps at TT, less margin,
+for the tree step.
+
+Maps of the drop, from ``scripts/ir_report`` on this run's output:
+``doc/images/k2_signoff3_VDD_drop.png`` and ``doc/images/k2_signoff3_VSS_drop.png``.

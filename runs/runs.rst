@@ -318,3 +318,13 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0
      - n/a
      - k2_closure.rst
+   * - k2-signoff3
+     - 9d56ccd
+     - full sign-off of k2-eco4, recorded
+     - +32.6
+     - 0
+     - +3.8
+     - n/a
+     - 0 (DRC clean)
+     - 10,974 cells
+     - k2_closure.rst
