@@ -354,7 +354,10 @@ Sign-off of the final database
 Run ``k2-signoff3``: ``signoff run signoff/misti_fec.toml --record -j 10`` at commit ``9d56ccd``
 on the database of ``k2-eco4``, 35 minutes::
 
-    PASS  slack ... electrical ... (each failed only on a stale pending row, see below)
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row misti_fec:electrical:slew/*: remove the row
+    FAIL  slack        63 of 64 items passed
+            fail pending/setup/*/SS: nothing fails under the pending row misti_fec:slack:setup/*/SS: remove the row
     FAIL  clocks       21 of 24 items passed
             fail slew/func/TT: 94.057 ps (at most 60), u_rx_path.u_crc.share_first_q$_SDFF_PN0_/CLK; 37 of 9168 pins over
     OPEN  ir           1 of 2 items passed
