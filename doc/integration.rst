@@ -10,8 +10,8 @@ registers is specified in the Misti-FEC interface document, and how it is built 
 specification. These notes give what the chip needs to place, supply, clock, test and budget
 the block, and where the block is weak.
 
-The figures here come from run ``k2-flow2``, the routed block before the ECO, unless a table
-names another run. The block is not signed off yet (see `Known weaknesses`_).
+The figures here come from the final database (run ``k2-eco4``) and its sign-off (run
+``k2-signoff3``) unless a sentence or table names another run. The block is not signed off yet (see `Known weaknesses`_).
 
 Outline and pins
 ================
@@ -467,7 +467,7 @@ The Liberty model of each corner can stand in for the block while the chip is pl
 closed. It holds the nominal timing of its corner, the block timed on its own SPEF with the
 ``func`` clocks, because ``write_timing_model`` sets aside the derates, port delays and loads of
 the constraints. ``make views`` compares each model with the block timed the same way, on 14
-sampled inputs and all 562 outputs, and they agree to 2 ps except on the three outputs below.
+sampled inputs and all 562 outputs, and on the final database they agree to 2 ps on every arc.
 
 On-chip variation is the chip's to add. Apply the specification's 5% to the block as to any
 cell (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays). Each clock-to-output
@@ -499,35 +499,10 @@ A clock-to-output table puts the whole load at the block's output driver. The ch
 reads it at the model pin's capacitance, which is the block's own wire and pins, plus the load
 outside, so the wire's own delay is in the model. What the model misses is the extra delay of
 the outside load behind the wire's resistance, which grows with the length of the wire from
-the driver to the pin. Of the 113 outputs with more than 2 ps of such wire at the slow corner,
-three are early in the model by more than 2 ps at an 8 fF load:
-
-.. list-table::
-   :header-rows: 1
-
-   * - output
-     - wire from driver to pin, slow
-     - model early by, slow
-     - fast
-     - typical
-   * - ``fab_tx_ready``
-     - 25.0 ps
-     - 5.6 ps
-     - 7.1 ps
-     - 6.2 ps
-   * - ``apb_pslverr``
-     - 11.5 ps
-     - 3.6 ps
-     - 3.6 ps
-     - 3.2 ps
-   * - ``apb_pready``
-     - 11.7 ps
-     - 3.4 ps
-     - 3.4 ps
-     - 3.0 ps
-
-Add these figures to the clock-to-output of the three ports when timing with the model. The
-other 110 outputs, with up to 5.4 ps of wire each, are within 2 ps of the block's timing.
+the driver to the pin. On the views of the previous build (run ``k2-views2``) three outputs
+whose drivers sat 11 to 25 ps of wire from their pins (``fab_tx_ready``, ``apb_pslverr`` and
+``apb_pready``) came out 3 to 7 ps early in the model. The flow now places every output buffer
+beside its pin, and on the final database no arc is off by more than 2 ps.
 
 Known weaknesses
 ================
@@ -537,20 +512,17 @@ Known weaknesses
   a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a fault, so the chip
   should run it at bring-up and whenever it can take the link down.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
-- The block is not signed off. On the last full sign-off (run ``k2-signoff2``) one encoder
-  endpoint misses setup by 1.4 ps at the slow corner, 8 pins at the slow corner and 28 at the
-  fast one are up to 9 ps over the 0.32 ns slew limit, VSS drops 2.54% against 2.4%, and idle
-  power is 21.8% of full load against 18%. The ECO that repairs the timing and slew misses has
-  not produced a database yet.
-- The Liberty models are early by up to 7.1 ps on the clock-to-output of ``fab_tx_ready``,
-  ``apb_pslverr`` and ``apb_pready``, whose drivers sit 11 to 25 ps of wire from their pins (see
-  `Views`_). A Liberty output table has no place for that wire's resistance, so only shorter
-  wires in the block can close the gap.
+- The block is not signed off. On the last full sign-off (run ``k2-signoff3``) the clock pins of
+  37 registers see up to 94.1 ps of slew at the typical corner against 60 ps, and VSS drops 2.55%
+  against 2.4% at a BUFx16f root of a gated clock subtree. Timing, slew, DRC, LVS and the
+  functional checks pass, and idle power is 16.8% of full load.
 - The SRAMs are stand-in macros with typical-only Liberty and no layout. Every SRAM timing and
   power figure is an estimate, and the GDS has no macro layout, so the real macros must be
   merged in.
 - Only shifting is verified for scan. The project has no ATPG patterns and no fault coverage
   figure.
-- Three changes in the RTL survive the testbench without a port-level test: the receive
-  framing's beat count reloading outside a flit, extra writes to unused spare words of replay
-  macros 5 to 7, and a receive macro read enable stuck on, which costs only power.
+- Four changes in the RTL survive the testbench, and none can change a port, a register or a
+  macro access (Misti-FEC specification, Verification): the receive framing's beat count
+  reloading outside a flit, a replay macro's BIST compare ignoring a check bit that every BIST
+  read carries, a partner tag taken when the link leaves DOWN, and the transmit CRC state
+  stepping after its last read.
