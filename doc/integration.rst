@@ -168,20 +168,25 @@ as enabled:
      - VSS
      - run
    * - total power
-     - 80.4 mW
-     - 80.4 mW
-     - ``k2-signoff2``
+     - 80.7 mW
+     - 80.7 mW
+     - ``k2-signoff3``
    * - worst static drop
-     - 15.2 mV (2.17%)
-     - 17.8 mV (2.54%)
-     - ``k2-signoff2``
+     - 15.1 mV (2.16%), receive macro 3
+     - 17.8 mV (2.55%), a clock-tree buffer at (53.0, 70.7) um
+     - ``k2-signoff3``
+   * - at 1.25 times full-load power
+     - 2.70%
+     - 3.18%
+     - ``k2-signoff3``
    * - limit
-     - 2.4%
-     - 2.4%
+     - 2.4% (3% at 1.25 times)
+     - 2.4% (3% at 1.25 times)
      -
 
 The limit is the specification's 3% at 1.25 times full-load power, and all of it is the
-block's own, because the bumps sit directly on it. The macro power comes from the stand-in
+block's own, because the bumps sit directly on it. VSS misses it (see `Known weaknesses`_). Maps
+of both rails are in ``doc/images/k2_signoff3_VDD_drop.png`` and ``k2_signoff3_VSS_drop.png``. The macro power comes from the stand-in
 macros' Liberty, so the drop is an estimate.
 
 Clocks and resets
