@@ -11,9 +11,9 @@ Memory BIST on the final netlist
 The sign-off's ``gatesim`` check ran the testbench's ``bist`` run on the final netlist from three
 random starts and from all ones (24 of 24 runs passed, every bench run included). The ``bist``
 run goes through the APB registers only: a clean BIST pass over all 12 macros (status
-``0x0000000a``), a start that is refused while flits are outstanding (status bits ``110``), a run
+``0x0000000a``), a start that is refused while flits are outstanding (status bits 2 to 0 ``110``), a run
 with a fault planted in replay macro 5 and receive macro 2 that must report exactly those two
-(status ``0x0420xxx2``, fail mask ``0x420``), a clean run after the faults are gone, and traffic
+(status bits 3 to 0 ``0010`` and the fail mask in bits 27 to 16 ``0x420``), a clean run after the faults are gone, and traffic
 after BIST. A wrong status fails the run. Lines of the first random start
 (``gatesim/final/run.test=bist.seed1.log``)::
 
