@@ -621,18 +621,22 @@ access point (DRT-1231), the script takes up the wires around that pin's flop an
 Clock tree
 ==========
 
-``link_clk`` enters at the south centre. The tree is built with a BUFx16f at the root and on
-the trunk, and with sink clusters of at most 30 um across, so that the delay of a leaf hardly
-depends on where it sits. The clock gates are fed from leaves of the ungated tree, and the gated
+``link_clk`` enters at the south centre. The tree is built with a BUFx16f at the root, BUFx12f
+to BUFx6f on the trunk, and BUFx6f leaves that each drive at most 24 sinks within 40 um, so that
+the delay of a leaf hardly depends on where it sits. An earlier tree left the sink buffer to the
+builder, which then made every leaf a BUFx16f and spent 2.7 mW at idle in the tree alone. The
+builder still gives the root of every gated subtree the root buffer. The clock gates are fed from leaves of the ungated tree, and the gated
 trees are built below them. The port registers along the north and south edges must sit within
 30 ps of the mean arrival. On the two-solver netlist two things broke that band at the slow
 corner. All 256 fabric transmit input registers sit behind one clock gate at the north edge,
 fed from a leaf that adds 39 ps, and two such gates of 256 registers arrived 26 and 29 ps late.
 And the tree builder delays the ungated register tree with a chain of delay buffers to match its
 latest gated tree, which left every ungated register, the fabric receive outputs among them,
-about 30 ps late. After the tree, ``flow/cts_post.tcl`` therefore moves each gate of at least
-200 registers that averages more than 20 ps late onto the net that feeds its leaf, and removes
-the last delay buffer ahead of the ungated register tree. Every PHY, fabric and scan port
+about 30 ps late. After the tree, ``flow/cts_post.tcl`` therefore moves each gate that averages more than 20 ps
+late onto the net that feeds its leaf, if it has at least 200 registers or mostly port registers
+(the 32-register lanes of the PHY input register), and removes the last delay buffer ahead of
+the ungated register tree. It also puts every output buffer more than 10 um from its pin beside
+the pin, so that the block's Liberty view can carry the output timing. Every PHY, fabric and scan port
 register then lies within -27 and +18 ps of the mean at the slow corner, and within 16 ps at the
 fast corner.
 
