@@ -679,6 +679,12 @@ tie cells and drives each ``scan_out`` and takes each ``scan_in`` through a buff
 Because SDFH has only QN, every flop inverts from SI to QN, and a chain of odd length returns
 its bits inverted.
 
+``scan_en`` then gets a buffer tree of its own. The buffers that timing-driven placement put on
+it are taken out, and the 9,276 enable pins hang on BUFx4f leaves of at most 24 pins within an
+18 um bin, the leaves on 24 BUFx8 region buffers, one for each 40 um square, and those on the
+port's own buffer. Left to placement, the enable ran on nets of up to 70 pins, which the router
+stretched just past the slew limit.
+
 Once the clock tree is built, each chain is reordered before hold repair, keeping its flops, its
 ends and its clock. Chains stitched by location crossed gated subtrees with up to about 90 ps of
 skew, and hold repair then put about 5,800 buffers on shift paths. The reorder takes the gated
