@@ -218,6 +218,23 @@ on the routed block's extraction with 15 ps. The endpoint itself is fixed in the
 "Lane-wise beat registers" below): no single control flop drives the 256-bit select and the
 whole remainder any more.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``k2-flow2`` / ``k2-signoff2``
+     - ``k2-flow3`` / ``k2-signoff3``
+   * - setup after the tree, estimated
+     - +0.7 ps
+     - +21.2 ps
+   * - setup after global route, estimated
+     - +0.4 ps
+     - +21.5 ps
+   * - setup at sign-off, slow corner, func and bist
+     - -1.4 ps
+     - +32.6 ps
+
+
 Scan-enable tree
 ----------------
 
@@ -237,6 +254,22 @@ against 0.32 ns. Three changes:
 * The reorder's nets get that repair at global route. A repair_design in the tree step itself,
   right after the reorder, stopped on a pin that the reorder had taken away (``ORD-2018``), so it
   was left out there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``k2-signoff2``
+     - ``k2-signoff3``
+   * - largest scan-enable net
+     - 70 pins (placement's buffers)
+     - 24 pins (leaf)
+   * - slew over the Liberty limit, every corner
+     - 8 pins at SS, 28 at FF, up to 0.329 ns
+     - none
+   * - scan shift simulation, 9 chains
+     - pass (9,161 flops)
+     - pass (9,181 flops)
 
 ECO stage
 ---------

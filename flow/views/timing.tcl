@@ -1,23 +1,7 @@
 # Port timing of the block at one corner, for comparison with its timing model
 
 # The same session as the model's: one corner, its SPEF, the model constraints
-set corner $::env(VIEWS_CORNER)
-set design $::env(DESIGN_NAME)
-set views $::env(VIEWS_DIR)/${design}_$corner
-set stage [lindex [split $::env(VIEWS_STAGE) _] 0]
-
-source $::env(PLATFORM_TCL)
-switch $corner {
-  slow {set libraries $::env(SLOW_LIB_FILES)}
-  fast {set libraries $::env(FAST_LIB_FILES)}
-  typical {set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(MACRO_LIBS)]}
-  default {error "unknown corner $corner"}
-}
-define_corners $corner
-foreach library $libraries {
-  read_liberty -corner $corner $library
-}
-read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] load_corner.tcl]
 
 source [file join [file dirname [info script]] routed.tcl]
 set routed [has_wires [ord::get_db_block]]
