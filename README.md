@@ -41,7 +41,7 @@ for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
 | receive latency | at most 11 cycles | 10 cycles | bench `workload`, run `k2-signoff3` |
 | throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, run `k2-signoff3` |
 | bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.8% of branches; mutants 27 of 30 and 19 of 20 | run `k2-signoff3` |
-| cells | ceiling 120,000 | 64,408 synthesized | run `k2-signoff3` |
+| cells | ceiling 120,000 | 64,408 synthesized, 69,420 placed without fill | run `k2-signoff3` |
 | die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 | run `k2-signoff3` |
 | SLVT share | at most 32% of instances | 3.82% | `scripts/check_slvt.tcl`, final netlist of `k2-eco4` |
 | clock gating | at least 90% of flops | 93.87% | `scripts/check_clock_gating.tcl`, final netlist of `k2-eco4` |
