@@ -73,13 +73,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The root is a BUFx16f, the trunk takes BUFx12f or BUFx8, and each leaf is a BUFx6f that
+# The root is a BUFx12f, the trunk takes BUFx12f or BUFx8, and each leaf is a BUFx6f that
 # drives at most 24 sinks within 40 um. With the builder's default sink buffer every level and
-# leaf was a BUFx16f, which took 2.7 of the 7.3 mW at idle (runs/k2_closure.rst).
+# leaf was a BUFx16f, which took 2.7 of the 7.3 mW at idle (runs/k2_closure.rst). The root
+# buffer is also given to the root of every gated subtree: as a BUFx16f, one of them was the
+# VSS hot spot of k2-signoff3, and a BUFx12f took idle clock power from 2.06 to 1.98 mW and
+# the hold buffers from 2,880 to 2,673 on the same placement (k2-cts-f).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Clock-pin slew limit for the tree step, at the slow corner with placement parasitics
+# (flow/cts_post.tcl). Sign-off's is 60 ps at the typical corner. The slow corner's clock
+# slews were 1.28 times the typical ones in k2-signoff3, and after a tree repaired to 65 ps
+# here the global route's estimate read up to 70.6 ps at the typical corner (k2-clk-a), so
+# the limit is 55 ps (about 43 ps at the typical corner).
+export CLOCK_SLEW_LIMIT_PS = 55
 export HOLD_SLACK_MARGIN = 10
 # Setup is repaired on estimated parasitics, which read a few ps better than the routed
 # block's extraction (k2-grt2 +0.4 ps, k2-signoff2 -1.4 ps at the same endpoint). The margin

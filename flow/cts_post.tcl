@@ -91,12 +91,6 @@ dict for {inst_name pins} $sram_pins {
 # internal paths only.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-estimate_parasitics -placement
-lassign [::clock_arrival::measure link_clk] clock_name clock_pins clock_means
-set latency {}
-dict for {pin corners} $clock_pins {
-  dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners slow]
-}
 proc gated_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -137,28 +131,40 @@ proc port_registers {block} {
   }
   return $found
 }
-set ports [port_registers $block]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set times {}
-  set at_ports 0
-  foreach name [gated_registers $gated] {
-    if {[dict exists $latency $name]} { lappend times [dict get $latency $name] }
-    if {[dict exists $ports $name]} { incr at_ports }
+proc move_late_gates {block ports} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure link_clk] clock_name clock_pins clock_means
+  set latency {}
+  dict for {pin corners} $clock_pins {
+    dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners slow]
   }
-  if {![llength $times]} continue
-  set late [expr {([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $clock_means slow]) * 1e12}]
-  if {$late < 20 || ([llength $times] < 200 && 2 * $at_ports < [llength $times])} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [driver [$clock_pin getNet]]
-  if {![regexp {^clkbuf_leaf_} [$leaf getName]]} continue
-  set feed [[$leaf findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $feed
-  puts [format "Clock gate %s (%d registers, %+.1f ps) moved from %s to %s" [$inst getName] [llength $times] $late [$leaf getName] [$feed getName]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set times {}
+    set at_ports 0
+    foreach name [gated_registers $gated] {
+      if {[dict exists $latency $name]} { lappend times [dict get $latency $name] }
+      if {[dict exists $ports $name]} { incr at_ports }
+    }
+    if {![llength $times]} continue
+    set late [expr {([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $clock_means slow]) * 1e12}]
+    if {$late < 20 || ([llength $times] < 200 && 2 * $at_ports < [llength $times])} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [driver [$clock_pin getNet]]
+    if {![regexp {^clkbuf_leaf_} [$leaf getName]]} continue
+    set feed [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    puts [format "Clock gate %s (%d registers, %+.1f ps) moved from %s to %s" [$inst getName] [llength $times] $late [$leaf getName] [$feed getName]]
+    incr moved
+  }
+  return $moved
 }
+set ports [port_registers $block]
+move_late_gates $block $ports
 
 # One delay buffer fewer ahead of the register tree
 # The builder delays the ungated registers to the latest gated tree. Once the deep gates are
@@ -202,6 +208,166 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "Output buffers moved beside their pins: $moved"
+
+# Clock-pin slew
+# Sign-off holds every clock pin to 60 ps at the typical corner, and the tree builder and the
+# flow's repair look at Liberty's limit only. In k2-signoff3, 37 pins ended between 60 and
+# 94 ps: H-tree leaf buffers 40 um from the registers they drive, leaf buffers with 24
+# registers over 55 um, and registers hung straight on a trunk net. Each clock net with a sink
+# over CLOCK_SLEW_LIMIT_PS at the slow corner (placement parasitics, the clock wire at M5's
+# value) is mended in this order, one step a pass:
+# - a buffer more than 10 um from the centre of its sinks moves there, so that the long wire
+#   is driven by the level above, which has few loads;
+# - a buffer below the largest is replaced by the next larger one;
+# - registers hung on a net that also feeds buffers or clock gates get a buffer of their own
+#   at their centre (they were a leaf level early);
+# - a leaf net of registers alone is split in two halves along its longer side, each under a
+#   buffer of the driver's kind at its centre, so that both keep the same depth;
+# - a clock gate that drives its subtree's root buffer from more than 5 um away gets the
+#   buffer beside it.
+# Nets made by this repair are not split again.
+set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc clock_slew_misses {block limit} {
+  set misses {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      utl::error FLW 722 "clock net [$net getName] not found by the timer"
+    }
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        dict lappend misses [$net getName] $slew
+      }
+    }
+  }
+  return $misses
+}
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+set ::slew_buffers 0
+proc slew_buffer {block master feed iterms} {
+  upvar #0 slew_buffers count
+  set buffer [odb::dbInst_create $block $master clkbuf_slew_$count]
+  $buffer setLocation {*}[centre $iterms]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_slew_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr count
+}
+set slew_moved 0
+set slew_resized 0
+set slew_left {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  estimate_parasitics -placement
+  set misses [clock_slew_misses $block $slew_limit]
+  set pins 0
+  set worst 0
+  dict for {name slews} $misses {
+    incr pins [llength $slews]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$slews])}]
+  }
+  puts [format "Clock slew pass %d: %d pins on %d nets over %.0f ps, worst %.1f ps" $pass $pins [dict size $misses] $slew_limit $worst]
+  if {![dict size $misses] || $pass == 5} break
+  dict for {name slews} $misses {
+    set net [$block findNet $name]
+    set drv [driver $net]
+    if {$drv eq ""} {
+      dict set slew_left $name "no driving cell"
+      continue
+    }
+    set master [[$drv getMaster] getName]
+    set size [lsearch $clock_buffers $master]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    # A clock gate that drives the root buffer of its subtree from afar: the buffer moves
+    # beside the gate and drives the long wire itself.
+    if {$size < 0 && [llength $sinks] == 1
+        && [lsearch $clock_buffers [[[[lindex $sinks 0] getInst] getMaster] getName]] >= 0} {
+      set sink_buffer [[lindex $sinks 0] getInst]
+      lassign [$sink_buffer getLocation] sink_x sink_y
+      lassign [$drv getLocation] x y
+      if {abs($x - $sink_x) + abs($y - $sink_y) > 5 * [$block getDbUnitsPerMicron]} {
+        $sink_buffer setLocation $x $y
+        incr slew_moved
+        continue
+      }
+    }
+    set sinks {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      set kind [[$iterm getInst] getMaster]
+      if {[$kind isSequential] && ![string match ICG* [$kind getName]] || [$kind isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    lassign [centre $sinks] centre_x centre_y
+    lassign [$drv getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    if {$size >= 0 && abs($x - $centre_x) + abs($y - $centre_y) > 10 * $dbu} {
+      $drv setLocation $centre_x $centre_y
+      incr slew_moved
+    } elseif {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+      $drv swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+      incr slew_resized
+    } elseif {[string match clknet_slew_* $name]} {
+      dict set slew_left $name "made by this repair"
+    } elseif {[llength $registers] && [llength $registers] < [llength $sinks]} {
+      slew_buffer $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $net $registers
+      puts "Clock slew: [llength $registers] registers on $name under a buffer of their own"
+    } elseif {[llength $registers] == [llength $sinks] && [llength $sinks] >= 4 && $size >= 0} {
+      set box [$net getTermBBox]
+      set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+      set placed {}
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $iterm $x $y]
+      }
+      set placed [lsort -integer -index $axis $placed]
+      set half [expr {[llength $placed] / 2}]
+      foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+        slew_buffer $block [$drv getMaster] $net [lmap entry $group { lindex $entry 0 }]
+      }
+      puts "Clock slew: $name ([llength $sinks] sinks under $master) split in two"
+    } else {
+      dict set slew_left $name "[llength $sinks] sinks under $master"
+    }
+  }
+}
+dict for {name reason} $slew_left {
+  puts "Clock slew: $name left as it is ($reason)"
+}
+puts "Clock slew repair: $slew_moved buffers moved, $slew_resized resized, $::slew_buffers added"
+
+# Late gates once more, since the slew repair shifts the gated trees (in k2-clk-c the fabric
+# input register ended 52.5 ps after the mean without this round), and the slew as it stands
+puts "Clock gates moved after the slew repair: [move_late_gates $block $ports]"
+set misses [clock_slew_misses $block $slew_limit]
+puts "Clock slew after the tree step: [tcl::mathop::+ 0 {*}[lmap {name slews} $misses {llength $slews}]] pins over $slew_limit ps"
+dict for {name slews} $misses {
+  puts [format "  %s: %d pins, worst %.1f ps" $name [llength $slews] [tcl::mathfunc::max {*}$slews]]
+}
 detailed_placement
 
 # Port budgets from the built tree
