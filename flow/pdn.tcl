@@ -57,8 +57,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 # Their supply pins are M4 rails across the whole macro, so M5 straps run over them.
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# The macro grid has no halo below the macro (halo order: left, bottom, right, top). With
+# the rows' halo there, the core's M5 straps stopped 0.46 um short of it, below the last
+# rail under each macro, and that rail was fed only from the channels: the VSS hot spot of
+# k2-signoff3 (2.55%) lay along it, under the transmit macros 5 to 7.
+set halo [list $::env(MACRO_ROWS_HALO_X) 0 $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_64x64} -halo $halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
