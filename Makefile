@@ -137,8 +137,10 @@ views:
 	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
 	  --def $(VIEWS_DEF) --stage $(VIEWS_STAGE)
 
+# SIGNOFF_ARGS passes options to the sign-off run, for example --record or -j 10.
+SIGNOFF_ARGS ?=
 signoff: eco scan
-	$(SIGNOFF) run signoff/misti_fec.toml; status=$$?; \
+	$(SIGNOFF) run signoff/misti_fec.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-report || status=1; \
