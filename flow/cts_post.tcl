@@ -131,7 +131,7 @@ proc port_registers {block} {
   }
   return $found
 }
-proc move_late_gates {block ports} {
+proc move_late_gates {block ports pattern} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure link_clk] clock_name clock_pins clock_means
   set latency {}
@@ -154,8 +154,9 @@ proc move_late_gates {block ports} {
     if {$late < 20 || ([llength $times] < 200 && 2 * $at_ports < [llength $times])} continue
     set clock_pin [$inst findITerm CLK]
     set leaf [driver [$clock_pin getNet]]
-    if {![regexp {^clkbuf_leaf_} [$leaf getName]]} continue
+    if {![regexp $pattern [$leaf getName]]} continue
     set feed [[$leaf findITerm A] getNet]
+    if {[llength [$feed getBTerms]]} continue
     $clock_pin disconnect
     $clock_pin connect $feed
     puts [format "Clock gate %s (%d registers, %+.1f ps) moved from %s to %s" [$inst getName] [llength $times] $late [$leaf getName] [$feed getName]]
@@ -164,7 +165,7 @@ proc move_late_gates {block ports} {
   return $moved
 }
 set ports [port_registers $block]
-move_late_gates $block $ports
+move_late_gates $block $ports {^clkbuf_leaf_}
 
 # One delay buffer fewer ahead of the register tree
 # The builder delays the ungated registers to the latest gated tree. Once the deep gates are
@@ -361,8 +362,11 @@ dict for {name reason} $slew_left {
 puts "Clock slew repair: $slew_moved buffers moved, $slew_resized resized, $::slew_buffers added"
 
 # Late gates once more, since the slew repair shifts the gated trees (in k2-clk-c the fabric
-# input register ended 52.5 ps after the mean without this round), and the slew as it stands
-puts "Clock gates moved after the slew repair: [move_late_gates $block $ports]"
+# input register ended 52.5 ps after the mean without this round). A gate may now also move up
+# from a delay or trunk buffer: with leaves only (k2-clk-d) three lane gates of the PHY output
+# register stayed on a delay net and its registers reached +42.5 ps at the slow corner, and
+# with this round (k2-clk-i) +33.8 ps. Then the slew as it stands.
+puts "Clock gates moved after the slew repair: [move_late_gates $block $ports {^(clkbuf|delaybuf)_}]"
 set misses [clock_slew_misses $block $slew_limit]
 puts "Clock slew after the tree step: [tcl::mathop::+ 0 {*}[lmap {name slews} $misses {llength $slews}]] pins over $slew_limit ps"
 dict for {name slews} $misses {
