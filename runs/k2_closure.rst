@@ -447,3 +447,128 @@ for the tree step.
 
 Maps of the drop, from ``scripts/ir_report`` on this run's output:
 ``doc/images/k2_signoff3_VDD_drop.png`` and ``doc/images/k2_signoff3_VSS_drop.png``.
+
+Clock-pin slew and the VSS rail under the macros
+------------------------------------------------
+
+``k2-signoff3`` left two misses, each read here from the tool's lines and the layout::
+
+    fail slew/func/TT: 94.057 ps (at most 60), u_rx_path.u_crc.share_first_q$_SDFF_PN0_/CLK; 37 of 9168 pins over
+    fail drop/VSS: 2.5453 % (at most 2.4), 17.8 mV at clkbuf_0__059788_ (52.974, 70.74)
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+A script outside the project (OpenROAD with the typical Liberty, the sign-off database and its
+TT extraction) listed every clock pin over 55 ps with its net and the buffers above it. The
+misses fell into four kinds:
+
+- H-tree leaves behind the transmit buffer's read gate: a BUFx16f with 10 ps at its output and
+  16 registers in a 2 x 6 um group some 40 um away, 78 to 80 ps at the registers;
+- sink-cluster leaves of 20 to 24 registers over 55 to 72 um, with 40 to 52 ps already at the
+  BUFx6f's output;
+- 13 sinks, one of them a register, on a BUFx8 trunk net over 65 x 110 um (70 ps at its output,
+  94.1 ps at the register);
+- and under all of them, clock nets routed mostly on M2 and M3 (46 and 36 ohm/um), for example
+  60 M2 and 30 M3 segments against 3 on M4 on the first kind, while every stage estimates the
+  clock wire at M5's 19 ohm/um.
+
+The same listing on the tree database of ``k2-flow3`` with placement parasitics gave 56 pins
+over 55 ps at TT, the count that routing gave, so the estimate shows the misses; the flow's
+constraints simply set no clock-slew limit, and repair_design leaves clock nets alone.
+
+The fix is a clock-slew repair in ``flow/cts_post.tcl`` after the tree and its moves, at a
+limit of ``CLOCK_SLEW_LIMIT_PS`` = 55 ps at the slow corner (the slow corner's clock slews were
+1.28 times the typical ones in ``k2-signoff3``): a far buffer moves to its sinks, a buffer is
+replaced by the next size, registers on a trunk net get a buffer of their own, a leaf of
+registers alone is split in two halves of equal depth, and a gate's subtree root moves beside
+the gate. Late gates are then moved up once more. Global routing now keeps the clock range
+M4 to M7 (``set_routing_layers -clock``), but it applies that range only to clock nets without
+register sinks: the guides of ``k2-clk-a`` had 7,084 um on M2 and 8,427 um on M3 against 7,134
+and 8,490 before, so leaf nets stay on the signal layers and the limit above carries the
+margin for them.
+
+Runs on the placement of ``k2-flow3`` (tree step only, or tree and global route), with the
+clock-pin slew from the same listing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clock pins over 55 ps (worst)
+     - PHY, fabric port registers against the mean, slow corner
+     - setup, hold after the tree; hold buffers
+     - taken
+   * - ``k2-flow3``
+     - tree as built for ``k2-signoff3``
+     - 56 at TT (107.4), placement; 123 at TT (104.0), global route
+     - -6.9 to +21.9, -8.6 to +18.9 ps
+     - +21.2, +10.0 ps; 2,866
+     - built
+   * - ``k2-clk-a``
+     - limit 65 ps, trunk nets split too, clock layers M4 to M7
+     - 0 over 65 at SS; 29 at TT (70.6), global route
+     - -23.7 to +40.1, -7.1 to +46.4 ps
+     - hold buffers 3,317
+     - no: splitting trunk nets put a level under whole subtrees
+   * - ``k2-clk-b``
+     - trunk nets no longer split
+     - n/a
+     - n/a
+     - n/a
+     - no: stopped on a variable that the hook's procedure could not see
+   * - ``k2-clk-c``
+     - limit 55 ps
+     - 5 at SS (81.9), placement
+     - -19.3 to +36.2, +2.3 to +52.5 ps
+     - hold buffers 3,429
+     - no: the fabric input register ended 52.5 ps late
+   * - ``k2-clk-d``
+     - late gates moved again after the repair; gate's subtree root beside the gate
+     - 3 at SS (74.0), placement; 22 at TT (69.1), global route
+     - -15.7 to +42.5, -21.6 to +17.0 ps
+     - +20.7, +10.0 ps; 2,940; global route +21.0, +10.0 ps, no overflow
+     - yes
+   * - ``k2-clk-e`` to ``k2-clk-g``
+     - a buffer beside each clock port (``e``: ports with one sink, of which there were none;
+       ``f``: all; ``g``: also eight passes)
+     - n/a
+     - n/a
+     - setup repair stuck at -63.3 ps on a clock-gate enable after 244 iterations
+     - no: stopped
+   * - ``k2-clk-h``
+     - limit 50 ps
+     - n/a
+     - n/a
+     - n/a
+     - no: stopped unjudged when ``k2-clk-g``'s code was withdrawn
+   * - ``k2-clk-i``
+     - second round of gate moves from any tree buffer
+     - 6 at SS (74.0), 0 at TT (53.5), placement
+     - -15.5 to +33.8, -21.5 to +17.2 ps
+     - +20.8, +10.0 ps; 2,824
+     - yes, built
+   * - ``k2-clk-j``
+     - 15 ps threshold for gates of port registers
+     - n/a
+     - -15.7 to +39.0, -21.6 to +17.0 ps
+     - +20.9, +10.0 ps; 2,844
+     - no
+
+The six pins over 55 ps at SS in ``k2-clk-i`` are clock-gate pins on two nets that the gate moves
+of the second round load after the repair (74.0 ps at SS, under 54 ps at TT); the tree step
+prints them. The PHY output register's lane gates stay the latest port registers, 3.8 ps past
+the 30 ps that the closure aims at and inside sign-off's 50 ps.
+
+VSS rail under the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop map of ``k2-signoff3`` shows the VSS hot spot as a thin line along the lower edge of
+transmit macros 5 to 7, not as a hill around a cell. The grid there: the core's VSS straps on
+M5 end at y = 70.317 um, the macro grid's start at 71.856 um (the macros' lower edge), and the
+last VSS rail of the rows, at y = 70.731 um, has no via to M5 from x = 29.7 to 63.2 um and from
+74.0 to 90.7 um; it is fed from the channels only. The macro grid took the rows' halo of
+1.08 um on all four sides, and pdngen keeps the core's straps 0.46 um clear of it. With no halo
+below the macros (commit ``37f0470``) the straps reach the rail, and the floorplan has VIA23,
+VIA34 and VIA45 on it at every strap. The drop can only be judged on the routed block.

@@ -328,3 +328,43 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC clean)
      - 10,974 cells
      - k2_closure.rst
+   * - k2-clk-a
+     - before 91d87ce
+     - clock tree and global route on k2-flow3's placement, first clock-slew repair
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-clk-c
+     - before 91d87ce
+     - clock tree on k2-flow3's placement, clock-slew limit 55 ps
+     - n/a
+     - n/a
+     - +10.0 after 3,429 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-clk-d
+     - 91d87ce
+     - clock tree and global route on k2-flow3's placement
+     - +21.0
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-clk-i
+     - 4e7fdbe
+     - clock tree on k2-flow3's placement, second round of gate moves
+     - +20.8
+     - 0
+     - +10.0 after 2,824 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
