@@ -572,3 +572,44 @@ last VSS rail of the rows, at y = 70.731 um, has no via to M5 from x = 29.7 to 6
 1.08 um on all four sides, and pdngen keeps the core's straps 0.46 um clear of it. With no halo
 below the macros (commit ``37f0470``) the straps reach the rail, and the floorplan has VIA23,
 VIA34 and VIA45 on it at every strap. The drop can only be judged on the routed block.
+
+Clean-checkout build
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``k2-signoff4``: ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone of commit
+``4e7fdbe`` with an empty ``build/`` folder, at 8 flow threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to placement
+     - 15 min
+     - 64,967 cells placed
+   * - clock tree
+     - 5.0 min
+     - slew repair: 21 buffers moved, 98 resized; 7 gates moved after it; setup +21.4 ps,
+       hold +10.0 ps after 3,034 hold buffers; PHY port registers -11.0 to +27.5 ps and fabric
+       ones -14.0 to +13.8 ps against the mean at the slow corner (placement parasitics);
+       worst register clock pin 46.1 ps at TT
+   * - global route
+     - 12.1 min
+     - no overflow; setup +8.6 ps at a clock-gate enable (``_114978_/ENA``), hold +10.0 ps after
+       333 more hold buffers; clock pins at TT on the global route's estimate: 46 over 50 ps,
+       worst 60.8 ps (123 over 55 ps and 104.0 ps for the tree of ``k2-flow3``)
+   * - detailed route
+     - 84.0 min
+     - 14,397, 1,645, 895, 12, 0 markers
+   * - final report and GDS
+     - 5 min
+     - setup +18.9 ps, hold -0.74 ps at ``u_tx_path.fabric_q[97]`` (flow's extraction)
+   * - ECO, attempt 1
+     - 51 min
+     - one hold buffer, wires of 57 nets taken up; 450 and 380 markers after the router's first
+       two passes over the whole block, then DRT-1231 on a pin of an untouched register
+       (``u_regfile.u_link_registers.counter_q[3][24]``)
+   * - ECO, attempt 2
+     - 
+     - the blocked pin's nets taken up too (128 nets)

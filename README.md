@@ -14,16 +14,16 @@ Routed block after the ECO, run `k2-eco4` (commit `9d56ccd`), M2 to M9 drawn fro
 macros in the north-east (the dark areas, since the macro models have no layout), with the M8
 and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: not signed off.** The last full sign-off (run `k2-signoff3`, commit `9d56ccd`, on the
-database after the ECO) passes setup and hold in every mode and corner, slew and capacitance,
-DRC, LVS, the bench on RTL and on both netlists (memory BIST included), equivalence, crossings,
-mutants and coverage. It misses two checks: the clock-pin slew at the typical corner (94.1 ps
-against 60 ps on 37 of 9,168 clock pins) and the static drop on VSS (2.55% against 2.4%). Both
-now stand in `signoff/pending` with their cause. The run's verdict was SIGNOFF FAIL: besides
-the clock slew, it failed `slack`, `electrical` and `record` only because `signoff/pending` still
-held rows for the setup and slew misses of `k2-signoff2` and for the missing record, which this
-run no longer had; those rows are gone, and the run's figures are in `runs/signoff.csv`. Every own
-check passes, idle power included (16.8% of full load against 18%).
+**Status: not signed off.** The last full sign-off with a verdict (run `k2-signoff3`, commit
+`9d56ccd`, on the database after the ECO) passes setup and hold in every mode and corner, slew
+and capacitance, DRC, LVS, the bench on RTL and on both netlists (memory BIST included),
+equivalence, crossings, mutants and coverage. It misses two checks: the clock-pin slew at the
+typical corner (94.1 ps against 60 ps on 37 of 9,168 clock pins) and the static drop on VSS
+(2.55% against 2.4%). Their causes are found, and the flow now carries a fix for each (a
+clock-slew repair in the tree step, commits `91d87ce` and `4e7fdbe`; the VSS rail under the
+macros fed again, commit `37f0470`; see `runs/k2_closure.rst`), which only the routed block can
+confirm; their rows were taken out of `signoff/pending` for the rebuild. That rebuild is a clean-checkout `make signoff` of commit `4e7fdbe` (run `k2-signoff4`);
+the figures below are those of `k2-signoff3` until it has given its own.
 
 **RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
