@@ -611,5 +611,6 @@ Run ``k2-signoff4``: ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean c
        two passes over the whole block, then DRT-1231 on a pin of an untouched register
        (``u_regfile.u_link_registers.counter_q[3][24]``)
    * - ECO, attempt 2
-     - 
-     - the blocked pin's nets taken up too (128 nets)
+     - 62 min
+     - the blocked pin's nets taken up too (128 nets); 646, 383, 388, 11, 0 markers in 55 min of
+       routing
