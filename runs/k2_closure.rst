@@ -614,3 +614,67 @@ Run ``k2-signoff4``: ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean c
      - 62 min
      - the blocked pin's nets taken up too (128 nets); 646, 383, 388, 11, 0 markers in 55 min of
        routing
+
+Sign-off of the clean-checkout build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off in ``k2-signoff4`` (``signoff run signoff/misti_fec.toml --record -j 12``, 20 minutes
+to its verdict)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  clocks       21 of 24 items passed
+            fail slew/func/TT: 63.39 ps (at most 60), u_tx_path.beat_q[254]$_DFFE_PP_/CLK; 2 of 9168 pins over
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL misti_fec (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    drop/VDD: 2.157 % (at most 2.4), 15.1 mV at u_rx_path.u_buffer.g_macro[3].u_ram.u_macro (203.926, 133.824)
+    drop/VSS: 1.668 % (at most 2.4), 11.7 mV at hold9552 (20.385, 155.52)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``k2-signoff3``
+     - ``k2-signoff4``
+   * - setup, slow corner, func and bist
+     - +32.6 ps
+     - +18.3 ps
+   * - hold, fast corner
+     - +3.8 ps
+     - +0.5 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 94.1 ps on 37 pins
+     - 63.4 ps on 2 pins
+   * - port registers against the mean (limit 50 ps)
+     - 26.3 ps
+     - 33.5 ps
+   * - static drop VDD, VSS (limit 2.4%)
+     - 2.16%, 2.55%
+     - 2.16%, 1.67%
+   * - power at full load (cells and macros); clock group
+     - 80.7 mW
+     - 80.4 mW; 5.46 mW
+   * - idle, partial load against full load (own check)
+     - 16.8%, 36.7%
+     - 16.9%, 36.7%
+   * - cell area; placed cells
+     - 10,974 um2
+     - 10,977 um2; 69,806
+
+The VSS rail under the macros is fed, and the worst VSS point is now a hold buffer at the top
+edge. Both remaining clock-slew pins hang on ``clknet_leaf_3__059788_``, a BUFx6f leaf of 24
+registers over 25 x 9 um with 37.2 ps at its output (the same listing as above, on this run's
+database and TT extraction). The tree step's placement estimate put the leaf under its 55 ps
+limit at the slow corner; the global route's estimate at TT already listed it among 46 pins
+over 50 ps. The next step is to repeat the clock-slew repair after global route on that
+estimate, before detailed routing. Setup came out 14 ps lower than in ``k2-signoff3`` and hold
+at the fast corner 3.3 ps lower; the global route left +8.6 ps at a clock-gate enable
+(``_114978_/ENA``) against its 20 ps margin.
+
+The own checks and the views of this run, from ``make own-checks`` and ``make views`` in the
+clean clone: SLVT 3.79%, clock gating 93.87%, idle 16.9% and partial 36.7% of full load
+(5.997 and 13.018 of 35.462 mW), no replay-macro enable at idle, 1,256 partial-load enable
+cycles all in write or replay cycles, the four-state check passes, all 9 scan chains shift
+2,332 cycles without a miss, and the views pass all 21 checks.

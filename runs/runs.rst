@@ -368,3 +368,13 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_closure.rst
+   * - k2-signoff4
+     - 4e7fdbe
+     - clean-checkout make signoff, recorded: every stage, ECO, sign-off, own checks, views
+     - +18.3
+     - 0
+     - +0.5
+     - 0
+     - 0 (DRC clean)
+     - 10,977 (69,806 cells)
+     - k2_closure.rst

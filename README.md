@@ -9,21 +9,20 @@ kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
 ![Routed misti_fec](doc/images/misti_fec_routed.png)
 
-Routed block after the ECO, run `k2-eco4` (commit `9d56ccd`), M2 to M9 drawn from its GDS by
+Routed block after the ECO, run `k2-signoff4` (clean-checkout `make signoff` of commit `4e7fdbe`),
+M2 to M9 drawn from its GDS by
 `scripts/routed_image.py` (`make image-routed`): replay macros in the north-west and receive
 macros in the north-east (the dark areas, since the macro models have no layout), with the M8
 and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: not signed off.** The last full sign-off with a verdict (run `k2-signoff3`, commit
-`9d56ccd`, on the database after the ECO) passes setup and hold in every mode and corner, slew
-and capacitance, DRC, LVS, the bench on RTL and on both netlists (memory BIST included),
-equivalence, crossings, mutants and coverage. It misses two checks: the clock-pin slew at the
-typical corner (94.1 ps against 60 ps on 37 of 9,168 clock pins) and the static drop on VSS
-(2.55% against 2.4%). Their causes are found, and the flow now carries a fix for each (a
-clock-slew repair in the tree step, commits `91d87ce` and `4e7fdbe`; the VSS rail under the
-macros fed again, commit `37f0470`; see `runs/k2_closure.rst`), which only the routed block can
-confirm; their rows were taken out of `signoff/pending` for the rebuild. That rebuild is a clean-checkout `make signoff` of commit `4e7fdbe` (run `k2-signoff4`);
-the figures below are those of `k2-signoff3` until it has given its own.
+**Status: not signed off.** The last full sign-off is a clean-checkout `make signoff` of commit
+`4e7fdbe` (run `k2-signoff4`: every stage to GDS, the ECO, `signoff run --record`, the own checks
+and the views, on an empty `build/` folder). Its verdict is SIGNOFF FAIL on one check: the
+clock-pin slew at the typical corner is 63.4 ps against 60 ps on 2 of 9,168 clock pins (37 pins
+and 94.1 ps in `k2-signoff3`). The other 26 checks pass, the goals and the static drop among them
+(VDD 2.16%, VSS 1.67% against 2.4%; VSS was 2.55%). Setup and hold are met in every mode and
+corner, hold with only +0.5 ps at the fast corner. Every own check passes, and the views pass
+their 21 checks. The clock-slew miss stands in `signoff/pending` with its cause and next fix.
 
 **RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
@@ -34,25 +33,25 @@ for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| link clock | 1.0 GHz at SS, all modes, slow and fast corners | met in func, bist and shift at SS and FF with 30 ps uncertainty and 5% OCV; hold met | run `k2-signoff3`, `9d56ccd` |
-| slew and capacitance | Liberty limits | met at every corner | run `k2-signoff3` |
-| clock-pin slew | at most 60 ps at TT | **94.1 ps** on 37 of 9,168 pins | run `k2-signoff3` |
-| port registers | within the clock check's band of the mean arrival | met (sign-off `clocks`, port skew items) | run `k2-signoff3` |
-| receive latency | at most 11 cycles | 10 cycles | bench `workload`, run `k2-signoff3` |
-| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, run `k2-signoff3` |
-| bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.8% of branches; mutants 27 of 30 and 19 of 20 | run `k2-signoff3` |
-| cells | ceiling 120,000 | 64,408 synthesized, 69,420 placed without fill | run `k2-signoff3` |
-| die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 | run `k2-signoff3` |
-| SLVT share | at most 32% of instances | 3.82% | `scripts/check_slvt.tcl`, final netlist of `k2-eco4` |
-| clock gating | at least 90% of flops | 93.87% | `scripts/check_clock_gating.tcl`, final netlist of `k2-eco4` |
-| idle power | at most 18% of full load | 16.8% (6.03 of 35.81 mW standard-cell power, extracted parasitics) | `scripts/check_power_ratio`, final netlist of `k2-eco4` |
-| partial-load power | at most 45% of full load | 36.7% (13.15 of 35.81 mW) | `scripts/check_power_ratio`, final netlist of `k2-eco4` |
-| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, RTL at `9d56ccd` |
-| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.16%, **VSS 2.55%** at 80.7 mW (macro power from their Liberty, an estimate) | run `k2-signoff3` |
-| scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss | `scripts/scan_shift_sim`, final netlist of `k2-eco4` |
-| four-state reset | no control output unknown after reset | pass | `scripts/four_state_sim`, final netlist of `k2-eco4` |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff3` |
-| hand-off views | 13 views, each checked against its database or constraints | all 21 checks pass | `make views` on `k2-eco4` |
+| link clock | 1.0 GHz at SS, all modes, slow and fast corners | met in func, bist and shift at SS, TT and FF with 30 ps uncertainty and 5% OCV: setup +18.3 ps (SS), hold +0.5 ps (FF) | run `k2-signoff4`, `4e7fdbe` |
+| slew and capacitance | Liberty limits | met at every corner | run `k2-signoff4` |
+| clock-pin slew | at most 60 ps at TT | **63.4 ps** on 2 of 9,168 pins | run `k2-signoff4` |
+| port registers | within the clock check's band of the mean arrival | met: 33.5 ps at most, against 50 ps | run `k2-signoff4` |
+| receive latency | at most 11 cycles | 10 cycles | bench `workload`, run `k2-signoff4` |
+| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | bench `workload`, run `k2-signoff4` |
+| bench | twelve runs pass on RTL and on both netlists; 90% coverage | all pass, also from random and all-ones starts; 100% of lines and 99.8% of branches; mutants 27 of 30 and 19 of 20 | run `k2-signoff4` |
+| cells | ceiling 120,000 | 64,408 synthesized, 69,806 placed without fill | run `k2-signoff4` |
+| die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 | run `k2-signoff4` |
+| SLVT share | at most 32% of instances | 3.79% | `scripts/check_slvt.tcl`, final database of `k2-signoff4` |
+| clock gating | at least 90% of flops | 93.87% | `scripts/check_clock_gating.tcl`, final database of `k2-signoff4` |
+| idle power | at most 18% of full load | 16.9% (6.00 of 35.46 mW standard-cell power, extracted parasitics) | `scripts/check_power_ratio`, final netlist of `k2-signoff4` |
+| partial-load power | at most 45% of full load | 36.7% (13.02 of 35.46 mW) | `scripts/check_power_ratio`, final netlist of `k2-signoff4` |
+| SRAM enables | none at idle; at partial load only when writing or replaying | 0 replay-macro enables at idle; at partial load 1,256 enable cycles, each in a write or replay cycle | `scripts/check_sram_enables`, run `k2-signoff4` |
+| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.16% at receive macro 3, VSS 1.67% at 80.4 mW (macro power from their Liberty, an estimate) | run `k2-signoff4` |
+| scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss | `scripts/scan_shift_sim`, final netlist of `k2-signoff4` |
+| four-state reset | no control output unknown after reset | pass | `scripts/four_state_sim`, final netlist of `k2-signoff4` |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff4` |
+| hand-off views | 13 views, each checked against its database or constraints | all 21 checks pass | `make views` in run `k2-signoff4` |
 
 ## Building and testing
 
@@ -100,21 +99,20 @@ supply fails it, then `signoff run --early` on the placed database, and
 
 ## Open items
 
-The block is not signed off. `signoff/pending` lists each miss of the last full run
-(`k2-signoff3`), and `runs/k2_closure.rst` has their diagnosis:
+The block is not signed off. `signoff/pending` lists the miss of the last full run
+(`k2-signoff4`), and `runs/k2_closure.rst` has its diagnosis:
 
-- Clock-pin slew at the typical corner is up to 94.1 ps against 60 ps on 37 of 9,168 clock pins.
-  The worst pin is one of 13 registers on a trunk net of the ungated register tree (a BUFx8
-  over 65 x 110 um). The flow's constraints set no clock-slew limit, so the tree was repaired only
-  against Liberty's. The next build gives the tree step that limit.
-- Static drop on VSS is 2.55% against 2.4%, at a BUFx16f at the root of a gated clock subtree.
-  The leaves and trunk are now sized, but the tree builder gives every subtree root the root
-  buffer, and 357 BUFx16f remain. A BUFx12f root (run `k2-cts-f`) cut the clock power and is the
-  next build's change. The macro power comes from the stand-in macros' Liberty, so the drop is
-  an estimate.
-- An ECO that changes cells reroutes the whole block's first passes (about 25 minutes each). On
-  this build the ECO repairs to the limits and changed nothing; with margins it took two cells
-  and had not converged after 50 minutes.
+- Clock-pin slew at the typical corner is 63.4 ps against 60 ps on 2 of 9,168 clock pins, two
+  registers of `u_tx_path.beat_q` on one BUFx6f leaf of 24 registers (37.2 ps at the
+  buffer's output, the rest in the leaf's wire). The tree step's clock-slew repair works on
+  placement parasitics, which put this leaf under its limit; the global route's estimate
+  already showed it over 50 ps at TT. The next fix repeats the repair on that estimate.
+- Hold at the fast corner is met with only +0.5 ps in func and shift (the flow aims at 10 ps on
+  its own estimate and its ECO repairs to 0 on its own extraction, which differs from
+  sign-off's).
+- An ECO that changes cells reroutes the whole block's first passes. In `k2-signoff4` one hold
+  buffer took two attempts and 113 minutes: the first stopped on a pin without access point
+  (DRT-1231) after 51 minutes, the second routed clean in 55 minutes.
 - Mutants: four survivors remain (17, 10, 11 and 110 of the current draw), and none can change a
   port, a register or a macro access (specification, Verification). They are the receive
   framing's beat count reloading outside a flit, a replay macro's BIST compare ignoring the check
