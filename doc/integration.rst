@@ -10,8 +10,10 @@ registers is specified in the Misti-FEC interface document, and how it is built 
 specification. These notes give what the chip needs to place, supply, clock, test and budget
 the block, and where the block is weak.
 
-The figures here come from the final database (run ``k2-eco4``) and its sign-off (run
-``k2-signoff3``) unless a sentence or table names another run. The block is not signed off yet (see `Known weaknesses`_).
+The figures here come from the database after the ECO of run ``k2-eco4`` and its sign-off (run
+``k2-signoff3``) unless a sentence or table names another run. The last full run, a
+clean-checkout ``make signoff`` of commit ``4e7fdbe`` (run ``k2-signoff4``), rebuilt the block
+with a new clock tree and supply grid; where its figures differ they are named with it. The block is not signed off yet (see `Known weaknesses`_).
 
 Outline and pins
 ================
@@ -168,25 +170,26 @@ as enabled:
      - VSS
      - run
    * - total power
-     - 80.7 mW
-     - 80.7 mW
-     - ``k2-signoff3``
+     - 80.4 mW
+     - 80.4 mW
+     - ``k2-signoff4``
    * - worst static drop
      - 15.1 mV (2.16%), receive macro 3
-     - 17.8 mV (2.55%), a clock-tree buffer at (53.0, 70.7) um
-     - ``k2-signoff3``
+     - 11.7 mV (1.67%), a hold buffer at (20.4, 155.5) um
+     - ``k2-signoff4``
    * - at 1.25 times full-load power
      - 2.70%
-     - 3.18%
-     - ``k2-signoff3``
+     - 2.09%
+     - ``k2-signoff4``
    * - limit
      - 2.4% (3% at 1.25 times)
      - 2.4% (3% at 1.25 times)
      -
 
 The limit is the specification's 3% at 1.25 times full-load power, and all of it is the
-block's own, because the bumps sit directly on it. VSS misses it (see `Known weaknesses`_). Maps
-of both rails are in ``doc/images/k2_signoff3_VDD_drop.png`` and ``k2_signoff3_VSS_drop.png``. The macro power comes from the stand-in
+block's own, because the bumps sit directly on it. Both rails meet it, and the 2.4% at full load
+as well. Maps of both rails are in ``doc/images/k2_signoff4_VDD_drop.png`` and
+``k2_signoff4_VSS_drop.png``. The macro power comes from the stand-in
 macros' Liberty, so the drop is an estimate.
 
 Clocks and resets
@@ -517,10 +520,11 @@ Known weaknesses
   a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a fault, so the chip
   should run it at bring-up and whenever it can take the link down.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
-- The block is not signed off. On the last full sign-off (run ``k2-signoff3``) the clock pins of
-  37 registers see up to 94.1 ps of slew at the typical corner against 60 ps, and VSS drops 2.55%
-  against 2.4% at a BUFx16f root of a gated clock subtree. Timing, slew, DRC, LVS and the
-  functional checks pass, and idle power is 16.8% of full load.
+- The block is not signed off. On the last full sign-off (run ``k2-signoff4``) the clock pins of
+  2 registers see up to 63.4 ps of slew at the typical corner against 60 ps. Timing, slew, static
+  drop (VDD 2.16%, VSS 1.67%), DRC, LVS and the functional checks pass, and idle power is 16.9%
+  of full load. Hold at the fast corner is met with only +0.5 ps, so the chip's own hold margin
+  at the block's ports and inside it matters.
 - The SRAMs are stand-in macros with typical-only Liberty and no layout. Every SRAM timing and
   power figure is an estimate, and the GDS has no macro layout, so the real macros must be
   merged in.

@@ -89,10 +89,9 @@ says that the block is not signed off.
 Figures of the release
 ======================
 
-The figures come from the last full sign-off, run on a build made stage by stage in the working
-build folder from the committed files of commits ``868b434`` to ``9d56ccd``. A clean-checkout
-``make signoff`` of the release commit has not been run yet, so the release is not signed off
-and goes out from this routed database with the two misses below.
+The figures come from the last full run, a clean-checkout ``make signoff`` of commit
+``4e7fdbe`` with an empty build folder (run ``k2-signoff4``). It misses one check, so the
+release is not signed off and goes out from this routed database with the miss below.
 
 .. list-table::
    :header-rows: 1
@@ -102,28 +101,29 @@ and goes out from this routed database with the two misses below.
      - figure
      - limit
    * - full run
-     - ``k2-signoff3`` on the database after the ECO (``k2-eco4``)
+     - ``k2-signoff4``, clean-checkout ``make signoff`` (flow, ECO, sign-off, own checks, views)
      -
    * - commit
-     - ``9d56ccd``
+     - ``4e7fdbe``
      -
    * - sign-off verdict
-     - SIGNOFF FAIL (clock-pin slew; three stale pending rows, since removed)
+     - SIGNOFF FAIL (clock-pin slew on 2 pins); 26 checks pass
      - SIGNOFF PASS
    * - setup slack, slow corner, all modes
-     - +32.6 ps (func and bist), +4,545 ps (shift)
+     - +18.3 ps (func and bist), +4,503 ps (shift)
      - 0 ps
    * - hold slack, fast corner, all modes
-     - +3.8 ps
+     - +0.5 ps
      - 0 ps
    * - worst slew
-     - within the Liberty limits at every corner; clock pins up to 94.1 ps at TT against 60 ps
+     - within the Liberty limits at every corner; clock pins up to 63.4 ps at TT against 60 ps
+       on 2 of 9,168 pins
      - 0.32 ns
    * - static drop VDD and VSS
-     - 2.16% and 2.55%
+     - 2.16% and 1.67%
      - 2.4%
    * - idle power against full load
-     - 16.8%
+     - 16.9%
      - 18%
    * - partial-load power against full load
      - 36.7%
@@ -135,5 +135,5 @@ and goes out from this routed database with the two misses below.
      - all 21 pass
      - all pass
    * - open items in ``signoff/pending``
-     - clock-pin slew at TT, static drop on VSS
+     - clock-pin slew at TT
      - none

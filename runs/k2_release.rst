@@ -62,7 +62,18 @@ Static drop
     VSS           80.7      17.82     2.545         3.182        3.0  clkbuf_0__059788_ (53.0, 70.7)
 
 Maps: ``doc/images/k2_signoff3_VDD_drop.png`` and ``doc/images/k2_signoff3_VSS_drop.png``. VSS
-misses the limit, which stands in ``signoff/pending``.
+missed the limit there.
+
+``scripts/ir_report`` on the output of the clean-checkout run ``k2-signoff4`` (commit
+``4e7fdbe``, with the VSS rail under the macros fed)::
+
+    rail    power (mW)  drop (mV)  drop (%)  at 1.25x (%)  limit (%)  worst node
+    VDD           80.4      15.10     2.157         2.696        3.0  u_rx_path.u_buffer.g_macro[3].u_ram.u_macro (203.9, 133.8)
+    VSS           80.4      11.68     1.668         2.085        3.0  hold9552 (20.4, 155.5)
+
+Maps: ``doc/images/k2_signoff4_VDD_drop.png`` and ``doc/images/k2_signoff4_VSS_drop.png``. Both
+rails meet the limit, and the estimate note of the report stands: 44.9 of the 80.4 mW is the
+macros' power from their typical-corner Liberty.
 
 Hand-off views
 --------------
