@@ -678,3 +678,8 @@ clean clone: SLVT 3.79%, clock gating 93.87%, idle 16.9% and partial 36.7% of fu
 (5.997 and 13.018 of 35.462 mW), no replay-macro enable at idle, 1,256 partial-load enable
 cycles all in write or replay cycles, the four-state check passes, all 9 scan chains shift
 2,332 cycles without a miss, and the views pass all 21 checks.
+
+``make signoff`` itself ended after 292 minutes (synthesis to the end of ``ir_report``; the ECO's
+two attempts took 113 of them) with exit status 2, from the sign-off's FAIL; within it the own
+checks passed again, the views passed all 21 checks again, and ``scripts/ir_report`` wrote both
+drop maps.
