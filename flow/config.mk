@@ -101,6 +101,15 @@ export CAP_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+# Clock-pin slew is judged again on the global route (flow/grt_post.tcl). Over the clock nets
+# of k2-signoff4, the routed typical-corner slew was at most 0.94 times the global route's
+# slow-corner estimate, so 56 ps here keeps the routed pins under about 53 ps against
+# sign-off's 60.
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+export CLOCK_SLEW_GRT_LIMIT_PS = 56
+# Its leaf copies move arrivals, and timing is repaired again in the detailed router's session
+# before it routes (flow/drt_pre.tcl).
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

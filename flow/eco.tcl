@@ -27,15 +27,17 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Setup keeps a margin for the difference between this extraction and sign-off's, which sets
-# its own via resistances. Slew, capacitance and hold are repaired to their limits only, since
-# every repaired cell costs a reroute whose first passes cover the whole block.
+# its own via resistances. Hold keeps 3 ps: in k2-signoff4 this repair took the fast corner
+# from -0.74 ps to 0 with one buffer, and sign-off then read +0.54 ps, too close to call.
+# Slew and capacitance are repaired to their limits only, since every repaired cell costs a
+# reroute whose first passes cover the whole block.
 remove_fillers
 global_route -start_incremental
 repair_design
 # Pin swaps, clones and removed buffers change nets on cells that stay as they are, which the
 # reroute below would not find, so repair only resizes and adds cells.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Only new and resized cells move in legalization
 set changed {}

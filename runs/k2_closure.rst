@@ -683,3 +683,64 @@ cycles all in write or replay cycles, the four-state check passes, all 9 scan ch
 two attempts took 113 of them) with exit status 2, from the sign-off's FAIL; within it the own
 checks passed again, the views passed all 21 checks again, and ``scripts/ir_report`` wrote both
 drop maps.
+
+Clock-pin slew on the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause, from the database and extraction of ``k2-signoff4`` (``6_final.odb`` and sign-off's TT
+parasitics, read in one session with the typical-corner libraries). The leaf
+``clknet_leaf_3__059788_`` reads, placement estimate against extraction::
+
+    estimate  clkbuf_leaf_3__059788_ BUFx6f  in 19.0  out 30.8  worst sink 31.5  cap 19.80 fF
+    routed    clkbuf_leaf_3__059788_ BUFx6f  in 18.5  out 37.2  worst sink 63.4  cap 23.43 fF
+
+so 26 ps of the 63.4 come from the routed wire between the buffer and its farthest register,
+which the placement estimate does not see. Setting the estimate's clock wire to M2 or M3 instead
+of M5 moved no leaf by more than 1 ps, so the tree step cannot be taught this by its wire
+setting. The global route's estimate does see it. Over the 724 clock nets, worst pin per net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate against routed TT
+     - ratio routed / estimate, nets over 35 ps routed
+   * - placement, TT
+     - 1.07 on average, up to 2.01
+   * - global route, TT
+     - 0.82 to 1.09
+   * - global route, SS
+     - 0.65 to 0.94
+
+Fix (``flow/grt_post.tcl``, sourced after global route): every register, clock-gate and macro
+clock pin is held to 56 ps at the slow corner on the global route's parasitics
+(``CLOCK_SLEW_GRT_LIMIT_PS``; 0.94 x 56 = 52.6 ps routed at TT at most). A leaf over it is split
+in two halves along its longer side: the driver moves to the centre of one, and a copy of it,
+fed by the same net, drives the other, so that no register changes depth in the tree. Changed
+nets are routed again incrementally, up to three rounds. The edits leave the timer's
+parasitics marked stale, so repair_timing in that session stops (EST-0104); timing is repaired
+in a fresh session before detailed routing (``flow/drt_pre.tcl``) with the flow's margins.
+
+Global route of the ``k2-signoff4`` tree with the new hook (run ``k2-grt-s2``, from that run's
+``4_cts.odb``), the flow's log::
+
+    Clock slew on the global route, round 1: 48 nets over 56 ps at the slow corner, worst 72.1 ps
+    Clock slew on the global route, round 2: 2 nets over 56 ps at the slow corner, worst 56.2 ps
+    Clock slew repair on the global route: 49 leaf buffers copied, 2 resized
+    Worst slack before:  max 8.555  min 8.043
+    Worst slack after:   max 19.454 min -0.926
+
+Read again in a fresh session on the saved database, the worst clock pin is 55.9 ps at SS and
+46.4 ps at TT (60.8 ps at TT before). One net, ``clknet_leaf_18_link_clk_regs``, read 56.0 ps in
+the flow's session through every round and 25 ps in the fresh session; it was resized twice to
+no effect, and is not understood. The copies moved hold at the fast corner by 9 ps, which the
+repair ahead of detailed routing takes back.
+
+The repair ahead of detailed routing, run on the database of ``k2-grt-s2`` in the detailed
+router's setting (``flow/drt_pre.tcl`` alone, then the database written): one setup endpoint
+resized, 279 hold buffers, legalised with at most 0.9 um of displacement::
+
+    Worst slack before the repair ahead of detailed routing: max 19.454  min -0.926
+    Worst slack after the repair ahead of detailed routing:  max 20.258  min 10.002
+
+Not run on this database: detailed routing, extraction and sign-off; the clean-checkout build
+below is the test of the change.
