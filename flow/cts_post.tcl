@@ -229,50 +229,7 @@ puts "Output buffers moved beside their pins: $moved"
 # Nets made by this repair are not split again.
 set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-proc clock_slew_misses {block limit} {
-  set misses {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      utl::error FLW 722 "clock net [$net getName] not found by the timer"
-    }
-    foreach pin [get_pins -quiet -of_objects $sta_net] {
-      if {[get_property $pin direction] ne "input"} continue
-      set slew [get_property $pin slew_max]
-      if {$slew > $limit} {
-        dict lappend misses [$net getName] $slew
-      }
-    }
-  }
-  return $misses
-}
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
-}
-set ::slew_buffers 0
-proc slew_buffer {block master feed iterms} {
-  upvar #0 slew_buffers count
-  set buffer [odb::dbInst_create $block $master clkbuf_slew_$count]
-  $buffer setLocation {*}[centre $iterms]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_slew_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr count
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 set slew_moved 0
 set slew_resized 0
 set slew_left {}
@@ -335,7 +292,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     } elseif {[string match clknet_slew_* $name]} {
       dict set slew_left $name "made by this repair"
     } elseif {[llength $registers] && [llength $registers] < [llength $sinks]} {
-      slew_buffer $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $net $registers
+      clock_buffer $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $net $registers slew
       puts "Clock slew: [llength $registers] registers on $name under a buffer of their own"
     } elseif {[llength $registers] == [llength $sinks] && [llength $sinks] >= 4 && $size >= 0} {
       set box [$net getTermBBox]
@@ -348,7 +305,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       set placed [lsort -integer -index $axis $placed]
       set half [expr {[llength $placed] / 2}]
       foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
-        slew_buffer $block [$drv getMaster] $net [lmap entry $group { lindex $entry 0 }]
+        clock_buffer $block [$drv getMaster] $net [lmap entry $group { lindex $entry 0 }] slew
       }
       puts "Clock slew: $name ([llength $sinks] sinks under $master) split in two"
     } else {
@@ -359,7 +316,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 dict for {name reason} $slew_left {
   puts "Clock slew: $name left as it is ($reason)"
 }
-puts "Clock slew repair: $slew_moved buffers moved, $slew_resized resized, $::slew_buffers added"
+puts "Clock slew repair: $slew_moved buffers moved, $slew_resized resized, [clock_buffers_made slew] added"
 
 # Late gates once more, since the slew repair shifts the gated trees (in k2-clk-c the fabric
 # input register ended 52.5 ps after the mean without this round). A gate may now also move up

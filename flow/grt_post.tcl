@@ -15,53 +15,14 @@
 # by a few ps only. A net with fewer sinks, or one already split here, gets the next larger
 # buffer. Nets are re-routed incrementally and measured again, at most three rounds.
 #
-# Timing is not repaired in this session: the timer's parasitics are left marked stale by the
-# edits above, and repair_timing then stops (EST-0104). The worst slacks before and after are
-# reported below; the ECO on the routed block repairs what the copies cost.
+# Timing is not repaired in this session: the edits leave the timer's parasitics marked stale,
+# and repair_timing then stops (EST-0104). The worst slacks before and after are reported
+# here, and the detailed router's session repairs timing before it routes (flow/drt_pre.tcl).
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set limit $::env(CLOCK_SLEW_GRT_LIMIT_PS)
 set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Sinks that sign-off holds to the clock-pin slew limit: registers, clock gates and macros
-proc grt_clock_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isBlock] || [$master isSequential]}]
-}
-
-# Clock nets with a sink over the limit: name -> worst slew in ps
-proc grt_slew_misses {block limit} {
-  set misses {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      utl::error FLW 731 "clock net [$net getName] not found by the timer"
-    }
-    set worst 0
-    foreach pin [get_pins -quiet -of_objects $sta_net] {
-      if {[get_property $pin direction] ne "input"} continue
-      if {![grt_clock_sink [sta::sta_to_db_pin $pin]]} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $limit} {
-      dict set misses [$net getName] $worst
-    }
-  }
-  return $misses
-}
-
-proc grt_centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set n [llength $iterms]
-  return [list [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]]
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 set ::grt_slew_copies 0
 set ::grt_slew_resized 0
@@ -73,7 +34,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
-  set misses [grt_slew_misses $block $limit]
+  set misses {}
+  dict for {name slews} [clock_slew_misses $block $limit 1] {
+    dict set misses $name [tcl::mathfunc::max {*}$slews]
+  }
   set worst 0
   dict for {name slew} $misses { set worst [expr {max($worst, $slew)}] }
   puts [format "Clock slew on the global route, round %d: %d nets over %.0f ps at the slow corner, worst %.1f ps" \
@@ -118,18 +82,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set half [expr {[llength $placed] / 2}]
     set first [lmap entry [lrange $placed 0 [expr {$half - 1}]] { lindex $entry 0 }]
     set second [lmap entry [lrange $placed $half end] { lindex $entry 0 }]
-    $drv setLocation {*}[grt_centre $first]
-    set copy [odb::dbInst_create $block [$drv getMaster] clkbuf_grt_$::grt_slew_copies]
-    $copy setLocation {*}[grt_centre $second]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clknet_grt_$::grt_slew_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $feed
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
+    $drv setLocation {*}[centre $first]
+    clock_buffer $block [$drv getMaster] $feed $second grt
     incr ::grt_slew_copies
     dict set grt_split $name 1
     puts "Clock slew: $name ([llength $sinks] sinks under [[$drv getMaster] getName]) split in two"
