@@ -731,8 +731,12 @@ Global route of the ``k2-signoff4`` tree with the new hook (run ``k2-grt-s2``, f
 
 Read again in a fresh session on the saved database, the worst clock pin is 55.9 ps at SS and
 46.4 ps at TT (60.8 ps at TT before). One net, ``clknet_leaf_18_link_clk_regs``, read 56.0 ps in
-the flow's session through every round and 25 ps in the fresh session; it was resized twice to
-no effect, and is not understood. The copies moved hold at the fast corner by 9 ps, which the
+the repair's session through every round, and 23.7 to 25.8 ps at its driver and all 12 sinks
+in a fresh session of the flow's own setup (its libraries, the saved constraints, propagated
+clocks, the global route's estimate) on the saved database; it was split twice and resized
+twice to no effect. The figure in the repair's session is stale for that net; why is not
+known. The tree step's copy of the timer may be stale in the same way, which the fresh
+session's figures above rule out for this database only. The copies moved hold at the fast corner by 9 ps, which the
 repair ahead of detailed routing takes back.
 
 The repair ahead of detailed routing, run on the database of ``k2-grt-s2`` in the detailed
@@ -743,4 +747,8 @@ resized, 279 hold buffers, legalised with at most 0.9 um of displacement::
     Worst slack after the repair ahead of detailed routing:  max 20.258  min 10.002
 
 Not run on this database: detailed routing, extraction and sign-off; the clean-checkout build
-below is the test of the change.
+below is the test of the change. The tree step and global route of the committed flow
+(``e64798f``, with the clock-net procedures shared in ``flow/clock_nets.tcl``) on the placement
+of ``k2-signoff4`` (run ``k2-grt-s3``) gave the same figures line for line: the same five
+tree-step passes (1,341 pins on 81 nets to 39 pins on 6 nets over 55 ps), 48 nets over 56 ps on
+the global route, 49 copies and 2 resizes, and the same worst slacks.

@@ -378,3 +378,23 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC clean)
      - 10,977 (69,806 cells)
      - k2_closure.rst
+   * - k2-grt-s2
+     - before 4cf0098
+     - global route of k2-signoff4's tree with the clock-slew repair on its estimate; then the repair ahead of detailed routing alone
+     - +20.3
+     - 0
+     - +10.0 after 279 hold buffers (-0.9 before)
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
+   * - k2-grt-s3
+     - e64798f
+     - clock tree and global route on k2-signoff4's placement, shared clock-net procedures
+     - +19.5
+     - 0
+     - -0.9 (repaired ahead of detailed routing)
+     - n/a
+     - n/a
+     - n/a
+     - k2_closure.rst
