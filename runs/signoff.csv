@@ -3,16 +3,16 @@ misti_fec,bench_flit_cycles,8
 misti_fec,bench_full_load_end_ns,6800
 misti_fec,bench_full_load_start_ns,800
 misti_fec,bench_rx_latency_cycles,10
-misti_fec,cell_area_um2,10976.8
+misti_fec,cell_area_um2,11005.3
 misti_fec,core_area_um2,33126.1
 misti_fec,die_area_um2,34739.4
 misti_fec,excepted_endpoints,1958
 misti_fec,exceptions,14
-misti_fec,hold_slack_ns,0.000541
+misti_fec,hold_slack_ns,0.004037
 misti_fec,max_delays_ns,11
 misti_fec,period_ns,1
-misti_fec,power_mw,80.3738
-misti_fec,setup_slack_ns,0.018265
+misti_fec,power_mw,80.4851
+misti_fec,setup_slack_ns,0.014287
 misti_fec,synth_cells,64408
 misti_fec,timed_endpoints,59752
-misti_fec,wire_length_um,541299
+misti_fec,wire_length_um,541882
