@@ -12,8 +12,9 @@ the block, and where the block is weak.
 
 The figures here come from the database after the ECO of run ``k2-eco4`` and its sign-off (run
 ``k2-signoff3``) unless a sentence or table names another run. The last full run, a
-clean-checkout ``make signoff`` of commit ``4e7fdbe`` (run ``k2-signoff4``), rebuilt the block
-with a new clock tree and supply grid; where its figures differ they are named with it. The block is not signed off yet (see `Known weaknesses`_).
+clean-checkout ``make signoff`` of commit ``e64798f`` (run ``k2-signoff5``), rebuilt the block
+with a new clock tree, supply grid and clock-slew repair, and is the database that the release
+hands over; where its figures differ they are named with it.
 
 Outline and pins
 ================
@@ -170,17 +171,17 @@ as enabled:
      - VSS
      - run
    * - total power
-     - 80.4 mW
-     - 80.4 mW
-     - ``k2-signoff4``
+     - 80.5 mW
+     - 80.5 mW
+     - ``k2-signoff5``
    * - worst static drop
      - 15.1 mV (2.16%), receive macro 3
      - 11.7 mV (1.67%), a hold buffer at (20.4, 155.5) um
-     - ``k2-signoff4``
+     - ``k2-signoff5``
    * - at 1.25 times full-load power
      - 2.70%
-     - 2.09%
-     - ``k2-signoff4``
+     - 2.08%
+     - ``k2-signoff5``
    * - limit
      - 2.4% (3% at 1.25 times)
      - 2.4% (3% at 1.25 times)
@@ -188,8 +189,8 @@ as enabled:
 
 The limit is the specification's 3% at 1.25 times full-load power, and all of it is the
 block's own, because the bumps sit directly on it. Both rails meet it, and the 2.4% at full load
-as well. Maps of both rails are in ``doc/images/k2_signoff4_VDD_drop.png`` and
-``k2_signoff4_VSS_drop.png``. The macro power comes from the stand-in
+as well. Maps of both rails are in ``doc/images/k2_signoff5_VDD_drop.png`` and
+``k2_signoff5_VSS_drop.png``. The macro power comes from the stand-in
 macros' Liberty, so the drop is an estimate.
 
 Clocks and resets
@@ -520,11 +521,10 @@ Known weaknesses
   a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a fault, so the chip
   should run it at bring-up and whenever it can take the link down.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
-- The block is not signed off. On the last full sign-off (run ``k2-signoff4``) the clock pins of
-  2 registers see up to 63.4 ps of slew at the typical corner against 60 ps. Timing, slew, static
-  drop (VDD 2.16%, VSS 1.67%), DRC, LVS and the functional checks pass, and idle power is 16.9%
-  of full load. Hold at the fast corner is met with only +0.5 ps, so the chip's own hold margin
-  at the block's ports and inside it matters.
+- Hold inside the block and at its ports is met with +4.0 ps at the fast corner on the release
+  build (run ``k2-signoff5``), and the flow's ECO keeps only 3 ps on its own extraction. Flat
+  timing of a chip can read hold a few ps worse than the block alone, so the chip's hold
+  margin at the block's ports matters.
 - The SRAMs are stand-in macros with typical-only Liberty and no layout. Every SRAM timing and
   power figure is an estimate, and the GDS has no macro layout, so the real macros must be
   merged in.

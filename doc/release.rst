@@ -90,8 +90,12 @@ Figures of the release
 ======================
 
 The figures come from the last full run, a clean-checkout ``make signoff`` of commit
-``4e7fdbe`` with an empty build folder (run ``k2-signoff4``). It misses one check, so the
-release is not signed off and goes out from this routed database with the miss below.
+``e64798f`` with an empty build folder (run ``k2-signoff5``). Every item of every check passed
+there; the verdict was SIGNOFF FAIL only because the pending list still held a row under which
+nothing failed. Commit ``4c41cc2`` removed the row, and ``make signoff SIGNOFF_ARGS="--release
+-j 12"`` at that commit, in the same clean clone with no flow input changed (run
+``k2-release1``), gave SIGNOFF PASS with the release bars and passed the own checks and the
+views again. Release 1.0 is that build.
 
 .. list-table::
    :header-rows: 1
@@ -101,27 +105,33 @@ release is not signed off and goes out from this routed database with the miss b
      - figure
      - limit
    * - full run
-     - ``k2-signoff4``, clean-checkout ``make signoff`` (flow, ECO, sign-off, own checks, views)
+     - ``k2-signoff5``, clean-checkout ``make signoff`` (flow, ECO, sign-off, own checks, views)
      -
    * - commit
-     - ``4e7fdbe``
+     - ``e64798f`` (build); ``4c41cc2`` (release run)
      -
    * - sign-off verdict
-     - SIGNOFF FAIL (clock-pin slew on 2 pins); 26 checks pass
+     - SIGNOFF PASS with ``--release`` (``k2-release1``): 28 checks pass; lock, frozen,
+       antenna, rebuilt, levels and faults not applicable
      - SIGNOFF PASS
    * - setup slack, slow corner, all modes
-     - +18.3 ps (func and bist), +4,503 ps (shift)
+     - +14.3 ps (func and bist), +4,506 ps (shift)
      - 0 ps
    * - hold slack, fast corner, all modes
-     - +0.5 ps
+     - +4.0 ps
      - 0 ps
    * - worst slew
-     - within the Liberty limits at every corner; clock pins up to 63.4 ps at TT against 60 ps
-       on 2 of 9,168 pins
-     - 0.32 ns
+     - within the Liberty limits at every corner; clock pins up to 43.1 ps at TT
+     - 0.32 ns; clock pins 60 ps at TT
+   * - port registers against their mean clock arrival
+     - 32.0 ps
+     - 50 ps
    * - static drop VDD and VSS
      - 2.16% and 1.67%
      - 2.4%
+   * - power at full load (cells and macros)
+     - 80.5 mW, of which 44.9 mW macros (typical-corner Liberty, an estimate)
+     -
    * - idle power against full load
      - 16.9%
      - 18%
@@ -135,5 +145,10 @@ release is not signed off and goes out from this routed database with the miss b
      - all 21 pass
      - all pass
    * - open items in ``signoff/pending``
-     - clock-pin slew at TT
      - none
+     - none
+
+What stays open is listed in the README under Open items and in the integration notes under
+Known weaknesses: hold at the fast corner is met with 4.0 ps, every ECO reroutes the block's
+first passes, the SRAM figures rest on stand-in macros, scan has no ATPG patterns, and four
+surviving mutants and one uncovered scan-only branch are argued, not tested.

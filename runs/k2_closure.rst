@@ -752,3 +752,103 @@ below is the test of the change. The tree step and global route of the committed
 of ``k2-signoff4`` (run ``k2-grt-s3``) gave the same figures line for line: the same five
 tree-step passes (1,341 pins on 81 nets to 39 pins on 6 nets over 55 ps), 48 nets over 56 ps on
 the global route, 49 copies and 2 resizes, and the same worst slacks.
+
+Sign-off of the clean-checkout build of ``e64798f``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``k2-signoff5``: ``make signoff SIGNOFF_ARGS="--record -j 12"`` on a clean clone of commit
+``e64798f`` with an empty build folder, 262 minutes (15,746 s) in all. The stages were the same
+as in ``k2-grt-s3`` line for line up to the global route's hook, and the repair ahead of
+detailed routing gave the figures of ``k2-grt-s2`` (279 hold buffers, +20.3 and +10.0 ps).
+Detailed routing took 74 minutes, from 14,699 markers after the first pass to 0.
+
+The ECO read setup +15.4 ps and hold +0.82 ps on the flow's extraction, found no setup miss and
+4 hold endpoints under its 3 ps margin, and inserted 4 hold buffers. Its first attempt stopped
+after 2 passes on a pin without access point (``DRT-1231`` on
+``u_tx_path.u_control.stage_frozen_q$_SDFFE_PN0P_/SE``, a cell it had not changed), as in
+``k2-signoff4``; the second, with the nets around that pin taken up too (236 nets), routed clean
+in five passes (848, 377, 342, 9, 0 markers). The two attempts took 106 minutes.
+
+Clock-pin slew on the routed block before the ECO, read on the flow's extraction at TT with the
+same listing as above: 9,280 clock pins, none over 48 ps, worst 42.6 ps (on the same listing
+the flow's extraction of ``k2-signoff4`` read 63.39 ps, as sign-off did).
+
+The sign-off (from the run's log)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  clocks       24 of 25 items passed
+            fail pending/slew/*: nothing fails under the pending row misti_fec:clocks:slew/*: remove the row
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL misti_fec (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    slew/func/TT: 43.099 ps (at most 60), u_tx_path.u_control.read_slot[1]$_SDFFE_PN0P_/CLK; 0 of 9168 pins over
+    port_skew/func/SS/link_clk: 0.031967 ns (at most 0.05), u_tx_path.phy_tx_data[47]$_SDFFCE_PP0P_/CLK; 0 of 1049 port registers over
+    drop/VDD: 2.1609 % (at most 2.4), 15.1 mV at u_rx_path.u_buffer.g_macro[3].u_ram.u_macro (203.926, 133.824)
+    drop/VSS: 1.6676 % (at most 2.4), 11.7 mV at hold9552 (20.385, 155.52)
+
+Every item of every check passed; the one failing item is the pending list's own row, which
+had nothing left under it. The row was removed (commit ``4c41cc2``, with this run's
+``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``k2-signoff4``
+     - ``k2-signoff5``
+   * - setup, slow corner, func and bist
+     - +18.3 ps
+     - +14.3 ps
+   * - hold, fast corner
+     - +0.5 ps
+     - +4.0 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 63.4 ps on 2 pins
+     - 43.1 ps, none over
+   * - port registers against the mean (limit 50 ps)
+     - 33.5 ps
+     - 32.0 ps
+   * - static drop VDD, VSS (limit 2.4%)
+     - 2.16%, 1.67%
+     - 2.16%, 1.67%
+   * - power at full load (cells and macros); clock group
+     - 80.4 mW; 5.46 mW
+     - 80.5 mW; 5.51 mW
+   * - idle, partial load against full load (own check)
+     - 16.9%, 36.7%
+     - 16.9%, 36.7%
+   * - cell area; placed cells
+     - 10,977 um2; 69,806
+     - 11,005 um2; 70,137
+
+Own checks in the same run: SLVT 3.77%, clock gating 93.87%, idle 16.9% and partial 36.7% of
+full load (6.015 and 13.061 of 35.576 mW), no replay-macro enable at idle, 1,256 partial-load
+enable cycles all in write or replay cycles, the four-state check passes, all 9 scan chains
+shift 2,332 cycles without a miss; the views pass all 21 checks; ``scripts/ir_report`` wrote
+both drop maps (``doc/images/k2_signoff5_VDD_drop.png``, ``k2_signoff5_VSS_drop.png``).
+
+Release run on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``k2-release1``: in the clean clone of ``k2-signoff5``, ``git pull`` to ``4c41cc2`` (the
+pending row removed, that run's ``runs/signoff.csv`` committed; no flow input changed, and
+``make -n eco scan`` listed no stage to redo), then ``make signoff SIGNOFF_ARGS="--release -j
+12"``. The sign-off, from its log::
+
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS misti_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in the clone, which has no locked limits beside it; in the working
+tree, ``signoff run signoff/misti_fec.toml --only lock`` passes (2 of 2 items). In the same run
+the own checks passed again (SLVT 3.77%, gating 93.87%, SRAM enables, power ratios, four-state,
+9 scan chains shifted 2,332 cycles without a miss), the views passed all 21 checks, and
+``scripts/ir_report`` wrote both maps again. ``make signoff`` ended with exit status 0 after
+37 minutes (2,219 s).

@@ -71,8 +71,17 @@ missed the limit there.
     VDD           80.4      15.10     2.157         2.696        3.0  u_rx_path.u_buffer.g_macro[3].u_ram.u_macro (203.9, 133.8)
     VSS           80.4      11.68     1.668         2.085        3.0  hold9552 (20.4, 155.5)
 
-Maps: ``doc/images/k2_signoff4_VDD_drop.png`` and ``doc/images/k2_signoff4_VSS_drop.png``. Both
-rails meet the limit, and the estimate note of the report stands: 44.9 of the 80.4 mW is the
+Both rails met the limit; the maps of that run were replaced by those of ``k2-signoff5``.
+
+``scripts/ir_report`` on the output of the clean-checkout run ``k2-signoff5`` (commit
+``e64798f``, the release's build)::
+
+    rail    power (mW)  drop (mV)  drop (%)  at 1.25x (%)  limit (%)  worst node
+    VDD           80.5      15.13     2.161         2.701        3.0  u_rx_path.u_buffer.g_macro[3].u_ram.u_macro (203.9, 133.8)
+    VSS           80.5      11.67     1.668         2.084        3.0  hold9552 (20.4, 155.5)
+
+Maps: ``doc/images/k2_signoff5_VDD_drop.png`` and ``doc/images/k2_signoff5_VSS_drop.png``. Both
+rails meet the limit, and the estimate note of the report stands: 44.9 of the 80.5 mW is the
 macros' power from their typical-corner Liberty.
 
 Hand-off views

@@ -398,3 +398,23 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - n/a
      - k2_closure.rst
+   * - k2-signoff5
+     - e64798f
+     - clean-checkout make signoff, recorded: every stage, ECO, sign-off, own checks, views
+     - +14.3
+     - 0
+     - +4.0
+     - 0
+     - 0 (DRC clean)
+     - 11,005 (70,137 cells)
+     - k2_closure.rst
+   * - k2-release1
+     - 4c41cc2
+     - make signoff --release on the build of k2-signoff5 (nothing rebuilt): sign-off, own checks, views
+     - +14.3
+     - 0
+     - +4.0
+     - 0
+     - 0 (DRC clean)
+     - 11,005 (70,137 cells)
+     - k2_closure.rst
