@@ -152,13 +152,25 @@ views:
 	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
 	  --def $(VIEWS_DEF) --stage $(VIEWS_STAGE)
 
-# SIGNOFF_ARGS passes options to the sign-off run, for example --record or -j 10.
+# Sign-off of both releases. With make -j 2 the ECO of release 1.1 is built while release 1.0 is
+# judged, and the two sign-offs then run side by side.
+# SIGNOFF_ARGS passes options to the sign-off runs, for example --record or -j 10.
 SIGNOFF_ARGS ?=
-signoff: eco scan
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0: eco scan
 	$(SIGNOFF) run signoff/misti_fec.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-report || status=1; \
+	exit $$status
+
+signoff-1.1: eco-read-check eco-source
+	$(SIGNOFF) run signoff/misti_fec_eco.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) views-eco || status=1; \
+	$(MAKE) ir-report-eco || status=1; \
 	exit $$status
 
 # Reports of the release

@@ -60,22 +60,35 @@ eco-logic-check: $(ECO_RESULTS_1_1)/5_eco_logic.patch
 	  $(ECO_RESULTS_1_1)/5_eco_logic_check.patch --check
 
 # Placement and routing of the patch
-# New cells and spares go into free sites without moving a 1.0 cell, and only the patch's nets
-# are routed, in windows of the die with every other wire held (eco/route.tcl).
+# New cells and spares go into free sites without moving a 1.0 cell. The detailed router keeps
+# every wire of the routed block in its first passes and routes the patch's nets among them.
 ORFS_1_1 = $(ORFS) FLOW_VARIANT=read_check NUM_CORES=4 ECO_START=$(abspath $(ECO_RESULTS)/6_final.odb)
 
 $(ECO_RESULTS_1_1)/5_eco_place.odb: eco/place.tcl eco/spares.tcl $(ECO_RESULTS_1_1)/5_eco_logic.odb
 	$(ORFS_1_1) run RUN_SCRIPT=eco/place.tcl RUN_LOG_NAME_STEM=eco_place
 
-$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/route.tcl eco/route_held.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
-	$(ORFS_1_1) ECO_HELD_JOBS=4 ECO_HELD_THREADS=3 ECO_WINDOW_UM=60 run RUN_SCRIPT=eco/route.tcl \
-	  RUN_LOG_NAME_STEM=eco_route
+# A pin without access point stops the router; the stage is then run again in a fresh session,
+# which takes up the wires around every such pin so far (see eco/route.tcl).
+# Slew, capacitance and timing of the patch, repaired on its own cells and nets before the route
+$(ECO_RESULTS_1_1)/5_eco_repair.odb: eco/repair.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
+	$(ORFS_1_1) run RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
+
+$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/route.tcl $(ECO_RESULTS_1_1)/5_eco_repair.odb
+	rm -f $(ECO_RESULTS_1_1)/eco_blocked_pins.txt
+	for attempt in 1 2 3 4; do \
+	  $(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=eco_route && break; \
+	  cp $(ECO_LOGS_1_1)/eco_route.log $(ECO_LOGS_1_1)/eco_route_attempt_$$attempt.log; \
+	  blocked=$$(cat $(ECO_RESULTS_1_1)/eco_blocked_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$attempt -eq 4 ] || [ $$blocked -lt $$attempt ]; then echo "eco-read-check: attempt $$attempt failed" >&2; exit 1; fi; \
+	  echo "eco-read-check: attempt $$attempt stopped on a pin without access, trying again"; \
+	done
 
 $(ECO_RESULTS_1_1)/6_final.gds: $(ECO_RESULTS_1_1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=read_check do-6_report do-gds
 
-.PHONY: eco-place eco-read-check
+.PHONY: eco-place eco-repair eco-read-check
 eco-place: $(ECO_RESULTS_1_1)/5_eco_place.odb
+eco-repair: $(ECO_RESULTS_1_1)/5_eco_repair.odb
 eco-read-check: $(ECO_RESULTS_1_1)/6_final.gds
 
 # Figures of the ECO: changes against the 1.0 database, and slack on the flow's extraction
@@ -88,3 +101,12 @@ eco-figures: $(ECO_RESULTS_1_1)/6_final.gds
 eco-spares-image: $(ECO_RESULTS_1_1)/5_eco_place.odb
 	IMAGE_ODB=$(ECO_RESULTS_1_1)/5_eco_place.odb IMAGE_PNG=$(WORK)/reports/asap7/misti_fec/read_check/spares.png \
 	  PYTHON_EXE=$(PYTHON_EXE) openroad -exit -no_init -no_splash -threads 1 eco/spares_image.tcl
+
+# Frozen items that the patch itself changes, for the ECO's sign-off configuration
+# The table is committed. Run this only when the logic stage or the spares change, and read the
+# difference before committing it.
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_RESULTS_1_1)/5_eco_place.odb
+	ECO_PLACED=$(ECO_RESULTS_1_1)/5_eco_place.odb ECO_REMOVED=$(ECO_RESULTS_1_1)/5_eco_logic_removed.txt \
+	  ECO_START=$(ECO_RESULTS)/6_final.odb ECO_FROZEN_TOML=signoff/misti_fec_eco.frozen.toml \
+	  openroad -exit -no_init -no_splash -threads 1 eco/frozen_except.tcl

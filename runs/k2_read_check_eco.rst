@@ -208,12 +208,12 @@ Routing with the other wires held
 =================================
 
 The 1.0 ECO's detailed route reran the whole block's first passes for four hold buffers (106
-minutes in ``k2-signoff5`` and ``k2-signoff6``). ``eco/route.tcl`` instead routes only the
+minutes in ``k2-signoff5`` and ``k2-signoff6``). ``eco/route.tcl`` of commit ``939e18f`` (replaced since, see below) instead routes only the
 patch's nets: each window of the die is written as a DEF in which every other net is special
 wiring, the router runs on it in a session of its own, and the new wires are copied back into
 the database. Nets of the start database are taken up only where a marker leaves no other way,
 and clock nets never. A trial on a copy of the routed base database (eight buffers and two
-flops added by ``eco/route_trial.tcl``, and the 76 spare groups) routed 103 nets in 738 s with no marker left by
+flops added by ``eco/route_trial.tcl`` of that commit, and the 76 spare groups) routed 103 nets in 738 s with no marker left by
 the router: 10 reconnected nets of the start and 9 neighbours taken up at markers, of them two
 clock leaves, which led to the rule that clock nets are held. The DRC of that trial was not
 checked.
@@ -322,3 +322,76 @@ Next: windows of one attempt that do not overlap (or overlapping windows in sequ
 start nets of the receive side's densest region taken up from the first attempt, and fewer
 cells in the patch (the 18 copied record-term inputs). No DRC, timing or nets-rerouted figure
 of the routed ECO exists yet.
+
+Routing by the detailed router's own incremental mode
+=====================================================
+
+The detailed router of the installed OpenROAD keeps every net that already has wires in its
+first passes (ripup mode INCR while any net has initial routing) and routes only the nets
+without wires among them. Later passes mend markers and may reroute the nets at them. That is
+what the ECO needs, so ``eco/route.tcl`` now takes up the wires of the patch's nets, routes the
+block globally (the global router routes only the nets without wires, 4,023 here, in 9 s, and
+takes the other wires as blockages), and runs ``detailed_route`` on the whole block with
+eight threads. A pin without access point would stop it, and ``make`` then runs the stage again
+with the wires around that pin taken up, as in the release 1.0 ECO. The windowed route with
+held wires and its helper scripts are removed.
+
+Run ``k2-rc-route2`` (``make eco-read-check`` on the placement of the logic stage with the
+clock-gate fix, 2,941 cells added, 443 swept, 4,023 nets to route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - time
+   * - 0 (new nets only)
+     - 10,436
+     - 17 min
+   * - 1
+     - 1,454
+     - 19 min
+   * - 2
+     - 1,025
+     - 9 min
+   * - 3
+     - 113
+     - 6 min
+   * - 4
+     - 5
+     - 1 min
+   * - 5
+     - 0
+     - 12 s
+
+Detailed routing took 53 minutes (3,352 s with the pin access), peak memory 32.6 GB, no
+antenna violation. Against the signed-off 1.0 database (``eco/compare.py``): 2,941 cells
+added, 443 removed, none resized or moved, 2,257 new nets, 1,766 reconnected nets and 2,516
+nets of the 1.0 database whose wires changed (the reconnected ones and 750 neighbours), 207
+of them clock nets.
+
+Timing on the flow's extraction (``eco/timing.tcl``) failed badly: setup at the slow corner
+-3,587 ps on ``u_rx_path.u_correct.share_q``, hold at the fast corner -1.6 ps on
+``response_data[21]`` of the link registers (the new status bit), and slews up to 6.4 ns.
+The worst path, read on the placed patch with placement estimates::
+
+    u_tx_path.u_link_state.link_state[1]$_SDFF_PN0_/QN   511.7
+    ... seven gates of the forwarding decision ...
+    _094914_/Y (OA21x2)                                  936.9
+    _094916_/Y (INVx1, fanout 259, 297 fF)              2458.2
+    eco_cell_098832/Y (AND2x2)                          3816.0
+    eco_cell_098833_complement/Y (XOR2x2)               3874.0
+    six XNOR2 levels of the residue tree                4274.2  share_q[191]/D, required 1247.3
+
+Two causes. The logic patch comes from the synthesis netlist, which has no buffering, so the
+delivery decision drives 259 gates from one INVx1: the ECO needs a repair of slew, capacitance
+and timing on the patch before it is routed, which ``eco/repair.tcl`` now does on the placed
+patch with every other cell and net of the block held. And even with that fanout buffered the
+path cannot meet 1 GHz: the decision of a bypass start is ready only at about 940 ps (the
+specification already notes that it is too late in the cycle for the macro read), and the
+design put it at the tree's input, with the whole tree behind it, about 200 ps short on this
+estimate. The plan's fallback for this case is a second tree for the read data. The tree is
+linear, so the share of the corrected beat is the share of the error pattern plus the share of
+the read data, and the decision then gates only the read tree's 64-bit slice shares, one AND
+and one XOR ahead of the share registers. The RTL patch is changed so, and the 1.0 tree stays
+on the error pattern as it was. This routed database was kept aside and is not released.

@@ -1,5 +1,5 @@
 # Misti-FEC release 1.1, the receive-buffer read check as a functional ECO on the 1.0 database
-include = ["signoff/misti_fec.limits.toml", "signoff/misti_fec.common.toml"]
+include = ["signoff/misti_fec.limits.toml", "signoff/misti_fec.common.toml", "signoff/misti_fec_eco.frozen.toml"]
 design = "$source/design.json"
 
 # The patched copy of the sources (mk/eco.mk) and the flow's results
