@@ -303,13 +303,23 @@ Read check
 ----------
 
 A flit delivered to the fabric is judged by the CRC of its corrected beats as they were read
-from the receive buffer. For each beat of a delivered flit the residue tree takes the corrected
-word (read data XOR error pattern), which is the word that goes on into the corrected-beat
-register, so after beat 6 the tree holds the CRC share of the corrected beats 0 to 6 as read. For
-a flit that is not delivered the tree takes the error pattern alone and the verdict is the
-linear one of release 1.0. The forwarding decision in cycle 6 chooses between the two. It
-switches the tree input for the record's beats and selects the record's CRC term, and a record
-that waits in the queue carries the choice as its ``deliver`` flag.
+from the receive buffer. For each beat of a delivered flit the residue takes the share of the
+corrected word (read data XOR error pattern), which is the word that goes on into the
+corrected-beat register, so after beat 6 the residue holds the CRC share of the corrected beats 0
+to 6 as read. For a flit that is not delivered it takes the share of the error pattern alone and
+the verdict is the linear one of release 1.0. The forwarding decision in cycle 6 chooses between
+the two. It gates the read beat's share into the residue for the record's beats and selects the
+record's CRC term, and a record that waits in the queue carries the choice as its ``deliver``
+flag.
+
+The share is linear, so the share of the corrected word is the share of the error pattern plus
+the share of the read data. The release 1.0 tree keeps the error pattern as its input, and a
+second tree of the same kind takes the read data. The decision gates the second tree's 64-bit
+slice shares, just ahead of the slice share registers. Gating the read data at the first tree's
+input would need one tree only, but the decision of a bypass start arrives late in its cycle and
+then has the whole tree to pass. The routed database of that design missed setup by about 3 ns
+on that path, most of it in the decision's fanout of 259 gates, and about 200 ps would have
+remained with the fanout buffered (``runs/k2_read_check_eco.rst``).
 
 The algebra is as follows. Let L(x) be the CRC register reached from zero by feeding a flit x
 whole, with the check bytes 240 to 255 taken as zero. L is linear, and L = L06 + L7, the shares
@@ -325,9 +335,9 @@ and e7 its beat 7 part, the two verdicts compare the tree against the record's t
    :widths: 18 26 26 30
 
    * - flit
-     - tree after beat 6
+     - residue after beat 6
      - record term
-     - tree + term
+     - residue + term
    * - not delivered
      - L06(e)
      - R + L7(e7)
@@ -346,8 +356,9 @@ the term is (delivered ? K + L7(r7) : R) + L7(e7), a multiplexer in front of the
 Leaving out K would fail every delivered flit, and no equivalence check against the RTL would
 notice, so the reference model checks the term against a plain CRC of the corrected bytes.
 
-The check covers the receive macros with their read data, the error pattern and the correction
-XOR, whose output is the tree's input. It does not cover the corrected-beat register, the fabric
+The check covers the receive macros with their read data and the error pattern, which the two
+trees take. It does not cover the correction XOR, whose output goes to the corrected-beat
+register and not to the trees, nor the corrected-beat register, the fabric
 output stage or the fabric output register, which follow it. Any corruption confined to one
 64-bit word of one beat is detected, because it is a burst of at most 64 bits, and so is any
 corruption confined to one bit position of one macro over any of the seven beats, which the
@@ -367,9 +378,9 @@ request is sent once for the episode. The failure is counted once, by what the f
 - a clean flit (all syndromes zero, arrival CRC good, nothing corrected) is a receive-buffer
   fault for certain. It counts in ``CNT_BUFFER_FAULTS`` and sets the sticky status bit
   ``LINK_STATUS.buffer_fault``.
-- a flit with corrected codewords counts in ``CNT_CRC_FAIL``. With one tree a buffer fault
-  cannot be told from a miscorrection here, so a buffer fault can hide in this counter while the
-  channel has errors.
+- a flit with corrected codewords counts in ``CNT_CRC_FAIL``. The residue sums both shares, so
+  a buffer fault cannot be told from a miscorrection here, and it can hide in this counter while
+  the channel has errors.
 - a flit with an uncorrectable codeword counts in ``CNT_UNCORRECTABLE`` only, as in release 1.0.
 
 A flit that was already marked bad by a rollback is counted in the same way when its own check

@@ -551,7 +551,7 @@ index a645272..470a891 100644
    assign event_duplicate = duplicate_q;
  
 diff --git a/rtl/misti_rx_correct.sv b/rtl/misti_rx_correct.sv
-index a53192d..06df78c 100644
+index a53192d..3b8eeef 100644
 --- a/rtl/misti_rx_correct.sv
 +++ b/rtl/misti_rx_correct.sv
 @@ -1,9 +1,11 @@
@@ -562,12 +562,12 @@ index a53192d..06df78c 100644
 -// zero sum means the corrected flit passes. The root counts of all eight beats must match the
 -// number of errors the solve expected. The verdict is ready when beat 6 is in the output stage.
 +// Each beat read from the buffer is XORed with the main bank's error pattern. For a delivered
-+// flit the residue tree takes these corrected beats as read, and the record's CRC term holds
-+// beat 7's corrected share and the CRC's constant, so a zero sum means the flit as read passes.
-+// Any other flit is judged by linearity: the tree takes the error pattern alone and the term
-+// holds the arrival residue and beat 7's error share. The root counts of all eight beats must
-+// match the number of errors the solve expected. The verdict is ready when beat 6 is in the
-+// output stage.
++// flit the residue sums the shares of the error pattern and of the beat as read, which by
++// linearity is the share of the corrected beat, and the record's CRC term holds beat 7's
++// corrected share and the CRC's constant, so a zero sum means the flit as read passes. Any other
++// flit is judged by linearity on the error pattern alone, with the arrival residue and beat 7's
++// error share in the term. The root counts of all eight beats must match the number of errors
++// the solve expected. The verdict is ready when beat 6 is in the output stage.
  module misti_rx_correct
    import misti_rx_pkg::*;
  (
@@ -604,7 +604,7 @@ index a53192d..06df78c 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -97,8 +104,10 @@ module misti_rx_correct
+@@ -97,8 +104,13 @@ module misti_rx_correct
      end
    end
  
@@ -613,22 +613,23 @@ index a53192d..06df78c 100644
 +  // Check residue, of the corrected beats as read or of the error pattern alone. The slice
 +  // shares are taken one beat further along than the arrival CRC's, so that after beat 6 the
 +  // sum already stands where the record's term stands.
-+  logic [255:0]     check_beat;
++  // The delivery decision of a bypass start comes late in the cycle, so the read beat has a tree
++  // of its own and the decision gates only its share, next to the register.
++  logic [3:0][63:0] error_share;
++  logic [3:0][63:0] read_share;
    logic             share_valid_q;
    logic             share_first_q;
    logic             share_last_q;
-@@ -107,11 +116,13 @@ module misti_rx_correct
-   logic [63:0]      residue_q;
-   logic             residue_last_q;
- 
-+  assign check_beat = eval_deliver ? correction : error_beat;
-+
+@@ -110,8 +122,11 @@ module misti_rx_correct
    for (genvar s = 0; s < 4; s++) begin : g_slice
      localparam logic [63:0][63:0] SLICE_STEP = crc_advance_rows(512 - 64 * s);
  
++    assign error_share[s] = crc_multiply(SLICE_STEP, slice_value(error_beat[64 * s +: 64]));
++    assign read_share[s] = crc_multiply(SLICE_STEP, slice_value(read_data[64 * s +: 64]));
++
      always_ff @(posedge clk) begin
 -      if (eval_valid) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(error_beat[64 * s +: 64]));
-+      if (eval_valid) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(check_beat[64 * s +: 64]));
++      if (eval_valid) share_q[s] <= error_share[s] ^ (read_share[s] & {64{eval_deliver}});
      end
    end
  

@@ -187,3 +187,17 @@ request follows. The stuck-column check keeps the plan's expectation and passes.
 Not run here: the new runs on the synthesized and routed netlists (gate-level simulation comes
 with the ECO's sign-off), and flits with errors that are out of order or stale, which no run
 plants on purpose.
+
+Second tree for the read beat
+-----------------------------
+
+The first route of the ECO showed that the delivery decision of a bypass start, which gated the
+read data at the residue tree's input, comes too late for the tree behind it (run
+``k2-rc-route2``, runs/k2_read_check_eco.rst). The patch now keeps the 1.0 tree on the error
+pattern and adds a tree of the read data, whose slice shares the decision gates just ahead of
+the share registers. By linearity the residue is the same for every flit, so the bench is
+unchanged. Run ``k2-rc-bench12`` (``signoff run signoff/misti_fec_eco.toml --only
+design,bench,mutants,coverage`` on the patched copy): design 14 of 14, bench 16 of 16 items
+(latency 10 cycles, 8.00 cycles per flit), 100% of lines (1,089), 99.84% of branches (618 of
+619, the ``test_mode`` arm of 1.0), mutants 28 of 30 and 20 of 20 with the same two 1.0
+survivors.

@@ -481,3 +481,14 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - 2,941 cells added, 443 swept, none moved
      - k2_read_check_eco.rst
+   * - k2-rc-route2
+     - ea4e121
+     - release 1.1 route of the placement of k2-rc-place3 by the router's incremental mode: zero
+       markers in 53 minutes; timing failed (decision fanout unbuffered, tree behind a late input)
+     - -3,587
+     - n/a
+     - -1.6
+     - n/a
+     - 0 router markers
+     - 2,941 cells added, 2,516 start nets rerouted
+     - k2_read_check_eco.rst
