@@ -190,8 +190,9 @@ requirements, the plan's release 1.1 section, the 1.0 specification and the rece
        words and gives them a bad verdict. Initialization with errors never completes,
        acknowledges on noisy null flits are lost, and duplicates open new replay episodes.
      - serious
-     - only a delivered flit's read data reaches the residue (the read tree's share is gated by
-       the forwarding decision), and only its record takes the read-check term. Every other flit keeps the 1.0 term and the linear verdict, selected at the
+     - only a delivered flit's read data reaches the residue (the read tree's registered share
+       is gated by the registered forwarding decision), and only its record takes the read-check
+       term. Every other flit keeps the 1.0 term and the linear verdict, selected at the
        forwarding decision.
      - ``errors`` (init exchange, null flits and duplicates, all with two symbol errors in
        every codeword), on the patched RTL and both netlists

@@ -313,13 +313,15 @@ record's CRC term, and a record that waits in the queue carries the choice as it
 flag.
 
 The share is linear, so the share of the corrected word is the share of the error pattern plus
-the share of the read data. The release 1.0 tree keeps the error pattern as its input, and a
-second tree of the same kind takes the read data. The decision gates the second tree's 64-bit
-slice shares, just ahead of the slice share registers. Gating the read data at the first tree's
-input would need one tree only, but the decision of a bypass start arrives late in its cycle and
-then has the whole tree to pass. The routed database of that design missed setup by about 3 ns
-on that path, most of it in the decision's fanout of 259 gates, and about 200 ps would have
-remained with the fanout buffered (``runs/k2_read_check_eco.rst``).
+the share of the read data. The release 1.0 tree and its slice share registers keep the error
+pattern as their input. A second tree of the same kind takes the read data, and the sum of its
+four slice shares is registered beside them (``read_share_q``, 64 bits), together with the
+decision (``read_deliver_q``). The registered decision gates the read share into the sum that
+the residue register takes. Gating the read data at the first tree's input would need one tree
+only, but the decision of a bypass start arrives late in its cycle and would have the whole
+tree and its fanout of 256 gates behind it. The routed database of that design missed setup by
+about 3.6 ns, and with its fanout buffered on the placed patch about 70 ps would have remained
+(``runs/k2_read_check_eco.rst``).
 
 The algebra is as follows. Let L(x) be the CRC register reached from zero by feeding a flit x
 whole, with the check bytes 240 to 255 taken as zero. L is linear, and L = L06 + L7, the shares

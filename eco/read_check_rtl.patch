@@ -551,7 +551,7 @@ index a645272..470a891 100644
    assign event_duplicate = duplicate_q;
  
 diff --git a/rtl/misti_rx_correct.sv b/rtl/misti_rx_correct.sv
-index a53192d..3b8eeef 100644
+index a53192d..e66b446 100644
 --- a/rtl/misti_rx_correct.sv
 +++ b/rtl/misti_rx_correct.sv
 @@ -1,9 +1,11 @@
@@ -604,7 +604,7 @@ index a53192d..3b8eeef 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -97,8 +104,13 @@ module misti_rx_correct
+@@ -97,12 +104,19 @@ module misti_rx_correct
      end
    end
  
@@ -613,26 +613,49 @@ index a53192d..3b8eeef 100644
 +  // Check residue, of the corrected beats as read or of the error pattern alone. The slice
 +  // shares are taken one beat further along than the arrival CRC's, so that after beat 6 the
 +  // sum already stands where the record's term stands.
-+  // The delivery decision of a bypass start comes late in the cycle, so the read beat has a tree
-+  // of its own and the decision gates only its share, next to the register.
-+  logic [3:0][63:0] error_share;
-+  logic [3:0][63:0] read_share;
++  // The delivery decision of a bypass start comes late in the cycle, too late for a tree behind
++  // it. The read beat therefore has a tree of its own, whose share is registered beside the
++  // error pattern's, and the registered decision gates it into the sum.
    logic             share_valid_q;
    logic             share_first_q;
    logic             share_last_q;
-@@ -110,8 +122,11 @@ module misti_rx_correct
+   logic [3:0][63:0] share_q;
++  logic [3:0][63:0] read_share;
++  logic [63:0]      read_share_q;
++  logic             read_deliver_q;
+   logic [63:0]      share_sum;
+   logic [63:0]      residue_q;
+   logic             residue_last_q;
+@@ -110,11 +124,20 @@ module misti_rx_correct
    for (genvar s = 0; s < 4; s++) begin : g_slice
      localparam logic [63:0][63:0] SLICE_STEP = crc_advance_rows(512 - 64 * s);
  
-+    assign error_share[s] = crc_multiply(SLICE_STEP, slice_value(error_beat[64 * s +: 64]));
 +    assign read_share[s] = crc_multiply(SLICE_STEP, slice_value(read_data[64 * s +: 64]));
 +
      always_ff @(posedge clk) begin
--      if (eval_valid) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(error_beat[64 * s +: 64]));
-+      if (eval_valid) share_q[s] <= error_share[s] ^ (read_share[s] & {64{eval_deliver}});
+       if (eval_valid) share_q[s] <= crc_multiply(SLICE_STEP, slice_value(error_beat[64 * s +: 64]));
      end
    end
  
++  always_ff @(posedge clk) begin
++    if (eval_valid) begin
++      read_share_q <= read_share[0] ^ read_share[1] ^ read_share[2] ^ read_share[3];
++      read_deliver_q <= eval_deliver;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       share_valid_q <= 1'b0;
+@@ -129,7 +152,7 @@ module misti_rx_correct
+     end
+   end
+ 
+-  assign share_sum = share_q[0] ^ share_q[1] ^ share_q[2] ^ share_q[3];
++  assign share_sum = share_q[0] ^ share_q[1] ^ share_q[2] ^ share_q[3] ^ (read_share_q & {64{read_deliver_q}});
+ 
+   always_ff @(posedge clk) begin
+     if (share_valid_q) residue_q <= share_first_q ? share_sum : crc_multiply(BEAT_STEP, residue_q) ^ share_sum;
 diff --git a/rtl/misti_rx_crc.sv b/rtl/misti_rx_crc.sv
 index 624fc36..52b95ef 100644
 --- a/rtl/misti_rx_crc.sv

@@ -395,3 +395,52 @@ linear, so the share of the corrected beat is the share of the error pattern plu
 the read data, and the decision then gates only the read tree's 64-bit slice shares, one AND
 and one XOR ahead of the share registers. The RTL patch is changed so, and the 1.0 tree stays
 on the error pattern as it was. This routed database was kept aside and is not released.
+
+Repair before the route, and the read share registered
+======================================================
+
+``eco/repair.tcl`` runs on the placed patch with placement estimates. Every net of the block
+that the patch does not change is dont_touch, so the resizer buffers and sizes only the patch's
+nets and gates. The block's cells on those nets stay free, because the resizer cannot buffer a
+net with a dont_touch load (RSZ-3006 in the first trial). A block cell that it resizes keeps the
+new size only if it is a threshold-voltage swap (same footprint, pins and wires) or if the
+larger cell fits at its own origin into free sites, in which case its nets are routed again;
+every other resize is set back. After that, gates on paths under the flow's setup margin, of the
+block or of the patch, move to the super-low threshold of the same footprint, and hold is
+repaired last.
+
+With the read tree's shares gated just ahead of the share registers (commit ``52e039f``), the
+logic stage added 6,882 cells and swept 2,190, because the resynthesis folds the gating into the
+error pattern's tree, so the logic stage found no old net for the sum and copied the tree anew.
+Its repair trials, worst setup slack on placement estimates at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block cells on patch nets
+     - worst setup
+   * - ``k2-rc-repair1``
+     - held (dont_touch)
+     - -63 ps
+   * - ``k2-rc-repair2``
+     - free, threshold swaps kept, other resizes set back
+     - -87 ps
+   * - ``k2-rc-repair3``
+     - free, swaps and resizes in place kept (2 of 6)
+     - -78 ps
+
+The path was the decision of a bypass start (``expected_spec_q`` through seven 1.0 gates to
+``_094916_``, an INVx1 of the block at about 990 ps) and then a chain of eight buffers to the
+256 gates at the share registers, spread over the receive side (about 250 ps). The resizer
+needed larger 1.0 gates on the decision, which have no room. So the read tree's summed share
+is now registered (``read_share_q``, 64 flops, with ``read_deliver_q``), and the registered
+decision gates it into the sum that the residue register takes, one cycle later and with no
+change of latency. The share registers and their tree stay exactly as in 1.0.
+
+Run ``k2-rc-repair4`` (that patch, ``k2-rc-bench13`` on the RTL): the logic stage added 6,012
+cells and swept 1,132 (164 new registers), placement added 6,772 cells with the spares, and the
+repair left -10.6 ps on placement estimates, on the record's CRC term: the logic stage puts the
+forwarding decision's multiplexer at the leaf of the 1.0 term tree where the arrival residue
+entered, six XNOR levels ahead of ``staged_record_q``. The threshold-voltage pass above was added
+for that path.

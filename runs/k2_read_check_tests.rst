@@ -194,10 +194,15 @@ Second tree for the read beat
 The first route of the ECO showed that the delivery decision of a bypass start, which gated the
 read data at the residue tree's input, comes too late for the tree behind it (run
 ``k2-rc-route2``, runs/k2_read_check_eco.rst). The patch now keeps the 1.0 tree on the error
-pattern and adds a tree of the read data, whose slice shares the decision gates just ahead of
-the share registers. By linearity the residue is the same for every flit, so the bench is
-unchanged. Run ``k2-rc-bench12`` (``signoff run signoff/misti_fec_eco.toml --only
-design,bench,mutants,coverage`` on the patched copy): design 14 of 14, bench 16 of 16 items
-(latency 10 cycles, 8.00 cycles per flit), 100% of lines (1,089), 99.84% of branches (618 of
-619, the ``test_mode`` arm of 1.0), mutants 28 of 30 and 20 of 20 with the same two 1.0
-survivors.
+pattern and adds a tree of the read data. By linearity the residue is the same for every flit,
+so the bench is unchanged. Two forms were run:
+
+- the decision gating the read tree's slice shares just ahead of the share registers (run
+  ``k2-rc-bench12``, commit ``52e039f``): design 14 of 14, bench 16 of 16 items (latency 10
+  cycles, 8.00 cycles per flit), 100% of lines (1,089), 99.84% of branches (618 of 619),
+  mutants 28 of 30 and 20 of 20. Its placed patch still missed setup (runs/k2_read_check_eco.rst).
+- the read tree's summed share registered beside the error pattern's (``read_share_q``) with
+  the decision (``read_deliver_q``), which gates it into the residue's sum (run
+  ``k2-rc-bench13``): design 14 of 14, bench 16 of 16 items (latency 10 cycles, 8.00 cycles per
+  flit), 100% of lines (1,093), 99.84% of branches (620 of 621, the ``test_mode`` arm of 1.0),
+  mutants 28 of 30 and 20 of 20 with the same two 1.0 survivors. This is the release 1.1 form.
