@@ -39,24 +39,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# Cells of the block on the patch's nets stay free, since the resizer cannot buffer a net with
-# a dont_touch load (RSZ-3006). Any of them that it resizes is set back below.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $patch_cells [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-  set on_patch 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $patch_nets [$net getName]]} {
-      set on_patch 1
-      break
-    }
-  }
-  if {!$on_patch} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
+# The block's cells stay free, since the resizer cannot buffer a net with a dont_touch load
+# (RSZ-3006), and a threshold-voltage swap of a block cell on a patch path keeps its footprint,
+# pins and wires. Any other resize of a block cell is set back below.
 set held_nets {}
 foreach net [$block getNets] {
   if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
@@ -64,30 +49,94 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets of the routed block held"
+puts "ECO repair: [llength $held_nets] nets of the routed block held"
 
 # Repair, with the flow's margins
 # The spares are dont_touch already and stay as they are.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-set restored 0
+# A cell of the block keeps a new size only where it fits at its own place: a threshold-voltage
+# swap always does, a larger cell where the sites it grows into are free. Such a cell keeps
+# its origin, and its nets are routed again. Any other resize of a block cell is set back.
+set grown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict exists $patch_cells $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend grown $inst
+  }
+}
+set core [$block getCoreArea]
+set boxes {}
+foreach inst $grown {
+  set box [$inst getBBox]
+  lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clash {}
+foreach other [$block getInsts] {
+  set box [$other getBBox]
+  foreach entry $boxes {
+    lassign $entry inst x0 y0 x1 y1
+    if {$other ne $inst && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      dict set clash [$inst getName] 1
+    }
+  }
+}
+set swapped 0
+set kept {}
+set restored 0
+foreach entry $boxes {
+  lassign $entry inst x0 y0 x1 y1
+  set name [$inst getName]
   set master_name [lindex [dict get $before $name] 0]
-  if {$master_name ne [[$inst getMaster] getName]} {
+  set now [[$inst getMaster] getName]
+  set inside [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax] && $y0 >= [$core yMin] && $y1 <= [$core yMax]}]
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $master_name {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $now {}]} {
+    incr swapped
+    puts "ECO repair: $name of the routed block from $master_name to $now"
+  } elseif {$inside && ![dict exists $clash $name]} {
+    lappend kept $inst
+    puts "ECO repair: $name of the routed block from $master_name to $now in its place"
+  } else {
     $inst swapMaster [[ord::get_db] findMaster $master_name]
     incr restored
   }
 }
-puts "ECO repair: $restored cells of the routed block resized by the repair and set back"
+puts "ECO repair: [llength $grown] cells of the routed block resized, $swapped of them in threshold voltage, [llength $kept] in size in their place, $restored set back"
+
+# Threshold voltage on the paths that the set-back sizes leave short
+# Each round takes every path under the margin and moves its regular and low-threshold gates,
+# of the block or of the patch, to the super-low threshold of the same footprint.
+estimate_parasitics -placement
+set vt_swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+  set swaps 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      set name [$master getName]
+      if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} continue
+      set target [[ord::get_db] findMaster $faster]
+      if {$target eq "NULL"} continue
+      $inst swapMaster $target
+      incr swaps
+    }
+  }
+  incr vt_swaps $swaps
+  if {!$swaps} break
+}
+puts "ECO repair: $vt_swaps gates moved to the super-low threshold on paths under the margin"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 puts "After the repair"
 report_worst_slack -max -digits 2
@@ -98,10 +147,14 @@ report_check_types -max_slew -max_capacitance -violators
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set patch [expr {![dict exists $before $name] || [dict exists $patch_cells $name]}]
+  if {![dict exists $before $name] || ($patch && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName])} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $patch_cells $name]} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && !$patch} {
     $inst setPlacementStatus LOCKED
+  }
+  if {$inst in $kept} {
+    lappend changed $inst
   }
 }
 detailed_placement
@@ -120,14 +173,15 @@ foreach inst [$block getInsts] {
     incr moved
     puts "ECO repair: $name of the routed block moved"
   }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master_name [lindex [dict get $before $name] 0]
+  set now [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $master_name {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $now {}]} {
     incr resized
-    puts "ECO repair: $name of the routed block resized"
   }
 }
-puts "ECO repair: [llength $changed] cells new or resized, $moved cells of the routed block moved, $resized resized"
-if {$moved || $resized} {
-  error "ECO repair: cells of the routed block changed"
+puts "ECO repair: [llength $changed] cells new or resized, $moved cells of the routed block moved, $resized resized in their place"
+if {$moved || $resized != [llength $kept]} {
+  error "ECO repair: cells of the routed block moved or resized without room"
 }
 
 # Cells and nets of the patch after the repair
