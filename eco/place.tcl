@@ -147,7 +147,12 @@ proc lock_block {names status} {
     }
   }
 }
+# The start points only seed a global placement of the new cells among the locked block. Left
+# at the seeds, the read tree's 4,000 gates spread over the receive side with 178 mm of
+# half-perimeter wire on the patch's nets (k2-rc-route3); placed globally at a target density
+# of 0.5 they need 81 mm, and the lower density leaves room for their pins and wires.
 lock_block [dict keys $before] LOCKED
+global_placement -skip_initial_place -density 0.5
 detailed_placement
 lock_block [dict keys $before] PLACED
 set dbu [$block getDbUnitsPerMicron]

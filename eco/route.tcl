@@ -65,7 +65,10 @@ dict for {name net} $to_route {
 puts "ECO route: [dict size $to_route] nets to route ($changed_count changed by the patch), wires of $taken taken up"
 source $::env(FASTROUTE_TCL)
 source flow/grt_pre.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -verbose
+# The global router sees the patch's nets but not the wires that stay, so its overflow is only
+# a hint here: it stops after a few rounds and leaves the rest to the detailed router.
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -congestion_iterations 10 \
+  -allow_congestion -verbose
 
 # Detailed route
 # Nets that keep their wires are left alone in the router's first three passes; later passes

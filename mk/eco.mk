@@ -110,3 +110,8 @@ eco-frozen-table: $(ECO_RESULTS_1_1)/5_eco_place.odb
 	ECO_PLACED=$(ECO_RESULTS_1_1)/5_eco_place.odb ECO_REMOVED=$(ECO_RESULTS_1_1)/5_eco_logic_removed.txt \
 	  ECO_START=$(ECO_RESULTS)/6_final.odb ECO_FROZEN_TOML=signoff/misti_fec_eco.frozen.toml \
 	  openroad -exit -no_init -no_splash -threads 1 eco/frozen_except.tcl
+
+# Routed ECO database from its GDS
+.PHONY: eco-image
+eco-image: $(ECO_RESULTS_1_1)/6_final.gds
+	$(PYTHON_EXE) scripts/routed_image.py $(ECO_RESULTS_1_1)/6_final.gds $(WORK)/reports/asap7/misti_fec/read_check/routed.png

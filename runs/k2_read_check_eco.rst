@@ -444,3 +444,17 @@ repair left -10.6 ps on placement estimates, on the record's CRC term: the logic
 forwarding decision's multiplexer at the leaf of the 1.0 term tree where the arrival residue
 entered, six XNOR levels ahead of ``staged_record_q``. The threshold-voltage pass above was added
 for that path.
+
+With the threshold pass (commit ``79c9165``) the repaired patch read +21.4 ps setup and +6.0 ps
+hold on placement estimates (run ``k2-rc-repair5``), with 160 threshold swaps by the resizer
+and 174 by the pass, four block cells grown in place and 8,167 nets to route.
+
+Run ``k2-rc-route3`` routed that patch and was stopped in the global route. The global router
+needed its extra rounds against overflow (2,471 overflowing edges after ten, though it sees only
+the patch's nets), and the patch's nets took 370 mm of global wire, against 101 mm for the 4,023
+nets of ``k2-rc-route2`` and 598 mm for the whole 1.0 block. The placement was the cause:
+``eco/place.tcl`` put each new cell at the mean of its placed neighbours and legalised it, which
+spread the read tree's gates over the receive side (178 mm of half-perimeter wire on the changed
+nets). A global placement of the new cells alone, with every block cell locked and the seeds as
+its start, gave 99 mm at a target density of 0.95 and 81 mm at 0.5, with a 0% rise at
+legalisation (scratch trials on the same logic stage). ``eco/place.tcl`` now places so at 0.5.
