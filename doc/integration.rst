@@ -513,13 +513,100 @@ whose drivers sat 11 to 25 ps of wire from their pins (``fab_tx_ready``, ``apb_p
 ``apb_pready``) came out 3 to 7 ps early in the model. The flow now places every output buffer
 beside its pin, and on the final database no arc is off by more than 2 ps.
 
+Release 1.1
+===========
+
+Release 1.1 changes the receive verdict as a functional ECO on the routed release 1.0 database
+(Misti-FEC specification, Read check and Spare cells). It is not signed off yet; release 1.0
+stays the signed-off block, and the figures in the other sections are those of 1.0.
+
+A delivered flit is judged by the CRC of its corrected beats as read from the receive buffer,
+so a fault in a receive macro can no longer reach the fabric inside a flit marked good. The
+register changes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - address
+     - register
+     - change
+   * - 0x000
+     - ID
+     - reads 32'h4D46_0101
+   * - 0x00C
+     - LINK_STATUS
+     - [21] ``buffer_fault``, sticky: a clean flit failed its read check. A link reset or an
+       accepted BIST request clears it.
+   * - 0x030
+     - CNT_CRC_FAIL
+     - also counts a corrected flit whose read check failed
+   * - 0x048
+     - CNT_BUFFER_FAULTS
+     - new, read-only: clean flits that failed their read check
+
+A transient fault, such as one flipped stored bit, costs one replay. A persistent fault in every
+word of a receive macro, such as a stuck bit column, fails nearly every delivered flit: each
+leaves with ``fab_rx_bad`` high, the acknowledge stays where it is, and delivery stops while the
+partner's replay timer retries. A persistent fault in one word fails only the flits stored there,
+each marked bad, counted and replayed, and delivery goes on at a rate that the traffic decides.
+Software that sees ``buffer_fault`` or a rising ``CNT_BUFFER_FAULTS`` clears ``link_enable``,
+runs memory BIST (see `Memory BIST`_), which names the failing macro, and enables the link again.
+The interface document gives the full behaviour under "Receive-buffer faults". Under channel
+errors a buffer fault counts in ``CNT_CRC_FAIL`` and cannot be told from a miscorrection. The
+check does not cover the correction XOR, the corrected-beat register, the fabric output stage or
+the output register.
+
+The ECO also places 76 groups of spare cells for later metal-only changes, about 1% of the
+block's cells. Each group has a TIELOx1 that holds every input of the group low and nine spares
+with open outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - kind
+     - cell
+     - count
+   * - NAND
+     - NAND2x1
+     - 152 (2 a group)
+   * - NOR
+     - NOR2x1
+     - 152 (2 a group)
+   * - inverter
+     - INVx1
+     - 152 (2 a group)
+   * - AND-OR, a multiplexer with a spare inverter
+     - AO22x1
+     - 76
+   * - buffer
+     - BUFx2
+     - 76
+   * - flop, clock and data tied, in no tree and no chain
+     - DFFHQNx1
+     - 76
+   * - tie cell
+     - TIELOx1
+     - 76
+
+40 groups lie on a 24 um grid over the free rows, and 36 more at the centres of the link
+control (9 groups), the register file (9), the receive verdict logic (8) and the receive control
+(10). A change that uses a spare flop must join its clock to a leaf of the tree.
+
+.. figure:: images/k2_rc_place5_spares.png
+
+   Spare cells (red) and the cells of the patch (blue) on the placed ECO of run
+   ``k2-rc-place5``, over the block's cells (grey) and macros.
+
 Known weaknesses
 ================
 
-- A fault in a receive macro reaches the fabric as good data. The verdict of a flit comes from
-  its arrival CRC and error pattern, never from the beats read back from the receive buffer, so
-  a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a fault, so the chip
-  should run it at bring-up and whenever it can take the link down.
+- In release 1.0 a fault in a receive macro reaches the fabric as good data. The verdict of a
+  flit comes from its arrival CRC and error pattern, never from the beats read back from the
+  receive buffer, so a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a
+  fault, so the chip should run it at bring-up and whenever it can take the link down. Release
+  1.1 removes this weakness (see `Release 1.1`_) and is not signed off yet.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
 - Hold inside the block and at its ports is met with +4.0 ps at the fast corner on the release
   build (run ``k2-signoff5``), and the flow's ECO keeps only 3 ps on its own extraction. Flat

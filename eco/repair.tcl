@@ -105,8 +105,8 @@ foreach entry $boxes {
 puts "ECO repair: [llength $grown] cells of the routed block resized, $swapped of them in threshold voltage, [llength $kept] in size in their place, $restored set back"
 
 # Threshold voltage on the paths that the set-back sizes leave short
-# Each round takes every path under the margin and moves its regular and low-threshold gates,
-# of the block or of the patch, to the super-low threshold of the same footprint.
+# Each round takes every path under the margin and moves its regular and low-threshold data
+# gates, of the block or of the patch, to the super-low threshold of the same footprint.
 estimate_parasitics -placement
 set vt_swaps 0
 for {set round 1} {$round <= 20} {incr round} {
@@ -120,6 +120,15 @@ for {set round 1} {$round <= 20} {incr round} {
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock]} continue
+      # The clock network is part of a path but frozen with the 1.0 tree.
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} continue
       set name [$master getName]
       if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} continue
       set target [[ord::get_db] findMaster $faster]

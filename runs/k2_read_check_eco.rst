@@ -458,3 +458,73 @@ spread the read tree's gates over the receive side (178 mm of half-perimeter wir
 nets). A global placement of the new cells alone, with every block cell locked and the seeds as
 its start, gave 99 mm at a target density of 0.95 and 81 mm at 0.5, with a 0% rise at
 legalisation (scratch trials on the same logic stage). ``eco/place.tcl`` now places so at 0.5.
+
+The first complete ECO database (run k2-rc-route4)
+==================================================
+
+``make eco-read-check`` at commit ``8784a41`` rebuilt the chain from the logic stage: logic
+patch (6,012 cells, 1,132 swept), placement with the global placement of the new cells
+(``k2-rc-place5``: 6,772 cells with the spares, 7,995 nets), repair (``k2-rc-repair6``: 90
+buffers for slew, 11 for hold, 161 threshold swaps by the resizer and 136 by the pass, no block
+cell grown or moved; +32.4 ps setup and +7.4 ps hold on placement estimates) and the route of
+8,109 nets. The first routing attempt stopped in pass 2 on a pin without access point
+(``u_rx_path.u_correct.corrected_q[14]/SI``, DRT-1231); the second, with the wires around that
+pin taken up too (8,153 nets), routed to zero markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+   * - 0 (new nets only)
+     - 9,990
+   * - 1
+     - 1,343
+   * - 2
+     - 1,023
+   * - 4
+     - 5
+   * - 5
+     - 0
+
+Detailed routing took 64 minutes in the second attempt (3,843 s), after 35 in the first. Against
+the signed-off 1.0 database (``eco/compare.py``): 6,886 cells added, 1,132 removed, 286 resized
+(threshold swaps), none moved; 6,202 new nets, 1,907 reconnected, and 2,707 nets of the 1.0
+database whose wires changed, 218 of them clock nets. The frozen check of the sign-off
+(``signoff run signoff/misti_fec_eco.toml --only frozen``) passed ports, netlist-free items,
+placement (with the 1,132 swept gates excepted), pins, pin order and outline, and failed the
+clock tree on 21 changes: clock buffers of the 1.0 tree (``clkbuf_0_link_clk`` among them) moved
+from the low to the super-low threshold. The threshold pass of ``eco/repair.tcl`` takes every
+gate on a path under the margin, and a path's clock network is part of it. Its figures:
+cells_added 6,886, cells_removed 1,132, cells_resized 286, cells_moved 0, nets_rerouted 10,025
+(new nets included).
+
+Timing on the flow's extraction (``eco/timing.tcl``) misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - where
+   * - setup, slow corner
+     - -131.2 ps (link_clk), +4,524 ps (apb_clk)
+     - ``read_share_q``, the new read tree
+   * - hold, fast corner
+     - -2.5 ps (link_clk), +9.0 ps (apb_clk)
+     - ``u_rx_path.u_correct.roots_q[3]/SI``, a scan path of the block
+   * - slew
+     - 416 ps against 320 ps
+     - the 32 clock pins of ``CNT_BUFFER_FAULTS`` behind their new clock gate, and 17 pins of
+       the read tree
+
+The worst path runs from the clock of receive macro 0 (read data at 477 ps) through eight
+XNOR2x2 gates of the read tree to ``read_share_q[19]`` at 1,365 ps. The first three gates drive
+22 to 34 fF with slews of 190 to 213 ps, so the tree's wires are long for their regular-threshold
+drivers; placement estimates had read +32 ps for it. The new clock gate of ``CNT_BUFFER_FAULTS``
+drives its 32 registers with no tree, since the repair leaves clock nets alone.
+
+Next, on this database: a repair on its own extraction that sizes and buffers the read tree and
+gives the new clock gate's net a buffer (``eco/repair.tcl`` read placement estimates only), with
+the threshold pass kept off the clock network, then the route of the changed nets and the whole
+sign-off. The [frozen] table and the goals are to be set again from that patch.
