@@ -152,3 +152,43 @@ What stays open is listed in the README under Open items and in the integration 
 Known weaknesses: hold at the fast corner is met with 4.0 ps, every ECO reroutes the block's
 first passes, the SRAM figures rest on stand-in macros, scan has no ATPG patterns, and four
 surviving mutants and one uncovered scan-only branch are argued, not tested.
+
+Release 1.1
+===========
+
+Release 1.1 is not released yet. It is the receive-buffer read check and the spare cells, built
+as a functional ECO on the routed release 1.0 database, and release 1.0 stays the signed-off
+block until a clean-checkout ``make signoff`` of a release commit gives SIGNOFF PASS for both
+levels.
+
+What changes and why
+--------------------
+
+In release 1.0 a fault in a receive macro reaches the fabric inside a flit marked good, because
+the verdict of a read flit comes from its arrival CRC and error pattern and never from the beats
+read back. The bench runs that plant such faults fail on the 1.0 RTL (run ``k2-rc-bench10``).
+Release 1.1 judges every delivered flit by the CRC of its corrected beats as read
+(specification, Read check): a second tree takes the read data, its 64-bit share is registered
+beside the error pattern's shares, and the registered forwarding decision adds it into the
+residue. A clean flit's failure counts in ``CNT_BUFFER_FAULTS`` (0x048) and sets the sticky
+``LINK_STATUS.buffer_fault`` (bit 21); a corrected flit's failure counts in ``CNT_CRC_FAIL``. ID
+reads 32'h4D46_0101. 76 groups of spare cells go in with it (specification, Spare cells).
+
+The 1.0 RTL, bench and flow scripts stay as they are. The RTL and bench changes are the patches
+``eco/read_check_rtl.patch`` and ``eco/read_check_bench.patch``, which ``make eco-source``
+applies to a copy. ``make signoff`` builds and judges both levels: ``signoff-1.0`` as in release
+1.0, and ``signoff-1.1``, which synthesises the patched copy, applies the logic patch to the
+signed-off 1.0 database, places the new cells and the spares with every 1.0 cell locked, repairs
+the patch, routes it and runs ``signoff run signoff/misti_fec_eco.toml`` with the ECO's own
+checks and views.
+
+State
+-----
+
+The last ECO database is that of run ``k2-rc-route4`` (commit ``8784a41``, in the working tree,
+not a clean checkout): 6,886 cells added, 1,132 swept, none moved, routed to zero router
+markers. It misses setup at the slow corner by 131.2 ps in the read tree, hold at the fast
+corner by 2.5 ps on a scan path, and the clock slew limit at the new counter's registers, and
+the frozen clock tree fails on 21 1.0 clock buffers that the repair moved to another threshold.
+No full sign-off of ``misti_fec_eco`` has run. The records are ``runs/k2_read_check_tests.rst``
+and ``runs/k2_read_check_eco.rst``, and the README lists what is open.

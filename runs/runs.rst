@@ -492,3 +492,26 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 router markers
      - 2,941 cells added, 2,516 start nets rerouted
      - k2_read_check_eco.rst
+   * - k2-rc-route3
+     - 79c9165
+     - release 1.1 route of the repaired patch with the read share registered, new cells at the
+       mean of their neighbours; stopped in the global route (370 mm of wire, overflow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,772 cells added (placement)
+     - k2_read_check_eco.rst
+   * - k2-rc-route4
+     - 8784a41
+     - release 1.1 logic, placement with the new cells placed globally, repair and route: zero
+       markers in the second attempt (one DRT-1231 in the first); timing and frozen clock tree
+       fail
+     - -131.2
+     - n/a
+     - -2.5
+     - n/a
+     - 0 router markers
+     - 6,886 cells added, 1,132 removed, 286 resized, 0 moved
+     - k2_read_check_eco.rst

@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | RTL patch and bench done and passing; ECO stages being brought up; no sign-off run yet (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route4`, commit `8784a41`) but misses setup by 131 ps in the new read tree, hold by 2.5 ps, clock slew at the new counter, and the frozen clock tree (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -79,36 +79,58 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | step | result | run |
 |---|---|---|
 | new bench runs on the 1.0 RTL | fail as expected: every planted fault (a flipped stored bit on a clean and on a corrected flit, a stuck column, a stuck word) reaches the fabric inside a good flit, with no replay and no count | `k2-rc-bench10`, `4e46e3f` |
-| bench on the patched RTL | 12 of 12 runs pass, latency 10 cycles, 8.00 cycles per flit, 100% of lines and 99.8% of branches, mutants 28 of 30 and 20 of 20 | `k2-rc-bench11`, `094ad52` |
-| Murphi receive-pipeline model with faulty reads | no error, 15,529,316 states, 179 s | `make eco-model`, `094ad52` |
-| logic patch on the signed-off 1.0 database | 2,182 cells added, 427 swept, 3,954 nets changed; equiv, rtl and structure pass | `k2-rc-logic2`, `af167b0` |
-| placement with spares | 2,942 cells added (with 684 spares and 76 tie cells), no 1.0 cell moved, 4,031 nets to route | `k2-rc-place2`, `a1a8fb0` |
-| routing of the patch with the other wires held | stopped: did not converge on the receive side (984 nets at markers after the third attempt); no routed 1.1 database yet | `k2-rc-route1` |
-| timing repair, sign-off of `misti_fec_eco` | not done yet | |
+| bench on the patched RTL, release 1.1 form | 12 runs (16 items) pass, latency 10 cycles, 8.00 cycles per flit, 100% of lines and 99.84% of branches, mutants 28 of 30 and 20 of 20 | `k2-rc-bench13`, `f1cef3a` |
+| Murphi receive-pipeline model with faulty reads | no error, 15,529,316 states, 179 s (on the first form of the check; the verdict is the same function) | `make eco-model`, `094ad52` |
+| first form routed (read data gated at the tree's input) | zero router markers in 53 minutes, but setup -3,587 ps: the late delivery decision drove 259 gates unbuffered with the whole tree behind it | `k2-rc-route2`, `ea4e121` |
+| logic patch of the release 1.1 form | 6,012 cells added, 1,132 swept, 164 new registers | `k2-rc-place5`, `8784a41` |
+| placement with spares, repair | 6,772 cells added with 684 spares and 76 tie cells, no 1.0 cell moved; repair added 101 buffers and swapped 297 threshold voltages; +32.4 ps setup on placement estimates | `k2-rc-place5`, `k2-rc-repair6`, `8784a41` |
+| route | 8,153 nets, zero markers in 64 minutes (second attempt after a DRT-1231) | `k2-rc-route4`, `8784a41` |
+| timing on the flow's extraction | setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32 registers of the new counter | `k2-rc-route4` |
+| frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
+| sign-off of `misti_fec_eco` | not run in full; `make signoff` now runs both levels | |
+
+![Routed 1.1 ECO database](doc/images/k2_rc_route4_routed.png)
+
+The routed ECO database of run `k2-rc-route4` (commit `8784a41`; not signed off), M2 to M9
+drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
+
+![Spare cells and patch](doc/images/k2_rc_place5_spares.png)
+
+Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2-rc-place5`
+(commit `8784a41`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- The ECO's routing of the full patch has not finished, so there is no routed 1.1 database, no
-  timing, DRC, drop or power figure of it, and no sign-off run of `misti_fec_eco`. The own
-  checks and views run on it with `make own-checks-eco` and `make views-eco` once it exists.
-- `signoff/misti_fec_eco.toml` has no `[frozen]` table and no goals on cells added, cells moved
-  and nets rerouted yet. They are to be set from the patch before the final run. A trial of the
-  frozen check on the placed ECO kept ports, pins and the outline and moved no cell. Its
-  placement item fails on the 443 swept gates and its clock-tree item on the new flops and the
-  spare flops, which the except lists must name (`k2-rc-place3`).
-- `make signoff` still signs off release 1.0 alone; running both levels side by side from a
-  clean checkout is not written yet.
-- `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis
-  of the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups
-  (977 registers undecided, none found to differ). rtl ties the patched database to the
-  patched RTL.
-- The logic patch still copies 18 of the 64 `eval_crc_term` inputs (about 843 cells) instead of
-  rewiring them.
+- The routed 1.1 database misses setup by 131 ps in the new read tree: its gates drive 22 to
+  34 fF of wire at regular threshold, which placement estimates did not show (+32 ps). Hold
+  misses by 2.5 ps on a scan path, and the new clock gate of `CNT_BUFFER_FAULTS` drives its 32
+  registers with no tree (416 ps of slew). The next step is a repair of the routed database on
+  its own extraction, then the route of the changed nets.
+- The frozen clock tree fails on 21 clock buffers that the repair's threshold pass moved. The
+  pass now skips the clock network (commit `12b7f1a`), so the next rebuild of the ECO differs
+  from `k2-rc-route4`.
+- No full sign-off run of `misti_fec_eco` yet, so no DRC, LVS, drop, power, equiv, rtl, gate-level
+  simulation, own-check or view figure of the 1.1 database. `make signoff` runs both levels
+  (`signoff-1.0` and `signoff-1.1`, side by side with `make -j 2`), and has not been run from a
+  clean checkout.
+- The goals on cells added, cells moved and nets rerouted are not in
+  `signoff/misti_fec_eco.toml` yet; they are to be set from the patch of the repaired database
+  before its sign-off run. The `[frozen]` table is generated by `eco/frozen_except.tcl` into
+  `signoff/misti_fec_eco.frozen.toml`.
+- `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
+  the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
+- The logic patch copies more than the RTL change needs (6,012 cells for a read tree of about
+  4,000): the resynthesis folds the new logic into existing XOR trees, so the logic stage finds
+  no old net for parts of them.
+- The check does not cover the correction XOR, since the read data has a tree of its own; the
+  specification says so.
 - The plan expected a stuck word to stop delivery. It does not: each flit that meets the word
   is marked bad, counted and replayed, and delivery goes on (runs/k2_read_check_tests.rst).
-- The ECO's 99 new flops are not in the scan chains.
+- The ECO's 164 new flops are not in the scan chains.
 - The new runs have not run on the netlists yet (gate-level simulation comes with the ECO's
   sign-off).
+- `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
+  built it.
 
 ## Building and testing
 
@@ -134,14 +156,15 @@ supply fails it, then `signoff run --early` on the placed database, and
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, results in `build/flow` |
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), results in `build/flow/results/asap7/misti_fec/eco` |
-| `make signoff` | every stage to GDS, the ECO, the full sign-off, the project's own checks and the hand-off views |
+| `make signoff` | both releases: every stage to GDS, the 1.0 ECO, sign-off, own checks and views of release 1.0 (`signoff-1.0`), and the 1.1 ECO with its sign-off, own checks and views (`signoff-1.1`) |
 | `make own-checks` | SLVT share, clock gating, SRAM enables, power ratios, four-state simulation and scan shift simulation on the final netlist |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, in `build/views`, each checked against the database or constraints it came from |
 | `make ci-flow` | placement and its checks, as in CI |
 | `make image`, `make image-routed` | layout pictures of the placed and the routed block |
 | `make model` | the Murphi models of the link protocol and the two pipelines (outside CI) |
 | `make eco-source`, `make eco-bench-source` | the patched copy of the sources for release 1.1, and the 1.0 sources with the new bench alone |
-| `make eco-synth`, `make eco-logic`, `make eco-place`, `make eco-read-check` | release 1.1 ECO stages: synthesis of the patched copy, logic patch on the 1.0 database, placement with spares, routing and GDS (variant `read_check`) |
+| `make eco-synth`, `make eco-logic`, `make eco-place`, `make eco-repair`, `make eco-read-check` | release 1.1 ECO stages: synthesis of the patched copy, logic patch on the 1.0 database, placement with spares, repair of the patch, routing and GDS (variant `read_check`) |
+| `make eco-figures`, `make eco-frozen-table`, `make eco-image` | changes and slack of the 1.1 database against 1.0, the frozen table of the sign-off configuration, and the picture of the routed ECO |
 | `make eco-logic-check` | the logic patch compared input by input with the resynthesis |
 | `make own-checks-eco`, `make views-eco`, `make ir-report-eco` | own checks, hand-off views and drop maps of the 1.1 database |
 | `make eco-model` | the Murphi models of the patched copy |
