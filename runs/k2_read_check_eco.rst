@@ -528,3 +528,18 @@ Next, on this database: a repair on its own extraction that sizes and buffers th
 gives the new clock gate's net a buffer (``eco/repair.tcl`` read placement estimates only), with
 the threshold pass kept off the clock network, then the route of the changed nets and the whole
 sign-off. The [frozen] table and the goals are to be set again from that patch.
+
+Sign-off's timing and electrical checks on that database (run ``k2-rc-signoff1``,
+``signoff run signoff/misti_fec_eco.toml --only slack,clocks,electrical -j 6`` at commit
+``12b7f1a`` on the build of ``k2-rc-route4``)::
+
+    FAIL  electrical   16 of 19 items passed, 213 s
+            fail slew/func/SS: 44 pins over; worst u_regfile.u_link_registers.counter_q[10][6]$_SDFFCE_PN0P_/CLK 0.4165 ns (at most 0.32)
+    FAIL  slack        58 of 63 items passed, 214 s
+            fail setup/func/SS: -0.13115 ns (at least 0), u_rx_path.u_buffer.g_macro[0].u_ram.u_macro/rdata_out[58] to u_rx_path.u_correct.read_share_q[19]$_DFFE_PP_/D; 17 of 19493 endpoints miss, by 0.7785 ns in all
+            fail hold/func/FF: -0.009081 ns (at least 0), scan_in[5] to u_rx_path.u_correct.roots_q[3]$_DFFE_PP_/SI; 1 of 19465 endpoints miss, by 0.009081 ns in all
+
+The same setup miss holds in bist and the same hold miss in shift and bist. Sign-off reads the
+hold miss at -9.1 ps, against -2.5 ps on the flow's extraction; the path starts at the port
+``scan_in[5]``. The other slack items (apb_clk, the shift mode's setup, the typical corner)
+pass.
