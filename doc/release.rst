@@ -188,7 +188,7 @@ State
 The last ECO database is that of run ``k2-rc-route4`` (commit ``8784a41``, in the working tree,
 not a clean checkout): 6,886 cells added, 1,132 swept, none moved, routed to zero router
 markers. It misses setup at the slow corner by 131.2 ps in the read tree, hold at the fast
-corner by 2.5 ps on a scan path, and the clock slew limit at the new counter's registers, and
+corner by 9.1 ps on a scan path (sign-off, run ``k2-rc-signoff1``), and the clock slew limit at the new counter's registers, and
 the frozen clock tree fails on 21 1.0 clock buffers that the repair moved to another threshold.
 No full sign-off of ``misti_fec_eco`` has run. The records are ``runs/k2_read_check_tests.rst``
 and ``runs/k2_read_check_eco.rst``, and the README lists what is open.

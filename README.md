@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route4`, commit `8784a41`) but misses setup by 131 ps in the new read tree, hold by 2.5 ps, clock slew at the new counter, and the frozen clock tree (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route4`, commit `8784a41`) but misses setup by 131 ps in the new read tree, hold by 9.1 ps, clock slew at the new counter, and the frozen clock tree (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -86,6 +86,7 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | placement with spares, repair | 6,772 cells added with 684 spares and 76 tie cells, no 1.0 cell moved; repair added 101 buffers and swapped 297 threshold voltages; +32.4 ps setup on placement estimates | `k2-rc-place5`, `k2-rc-repair6`, `8784a41` |
 | route | 8,153 nets, zero markers in 64 minutes (second attempt after a DRT-1231) | `k2-rc-route4`, `8784a41` |
 | timing on the flow's extraction | setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32 registers of the new counter | `k2-rc-route4` |
+| sign-off slack and electrical checks (partial run) | setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (`scan_in[5]` to `roots_q[3]/SI`), 44 pins over the slew limit | `k2-rc-signoff1`, `12b7f1a` |
 | frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
 | sign-off of `misti_fec_eco` | not run in full; `make signoff` now runs both levels | |
 
@@ -103,7 +104,7 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
 
 - The routed 1.1 database misses setup by 131 ps in the new read tree: its gates drive 22 to
   34 fF of wire at regular threshold, which placement estimates did not show (+32 ps). Hold
-  misses by 2.5 ps on a scan path, and the new clock gate of `CNT_BUFFER_FAULTS` drives its 32
+  misses by 2.5 ps on a scan path (9.1 ps in sign-off), and the new clock gate of `CNT_BUFFER_FAULTS` drives its 32
   registers with no tree (416 ps of slew). The next step is a repair of the routed database on
   its own extraction, then the route of the changed nets.
 - The frozen clock tree fails on 21 clock buffers that the repair's threshold pass moved. The
