@@ -539,7 +539,13 @@ Sign-off's timing and electrical checks on that database (run ``k2-rc-signoff1``
             fail setup/func/SS: -0.13115 ns (at least 0), u_rx_path.u_buffer.g_macro[0].u_ram.u_macro/rdata_out[58] to u_rx_path.u_correct.read_share_q[19]$_DFFE_PP_/D; 17 of 19493 endpoints miss, by 0.7785 ns in all
             fail hold/func/FF: -0.009081 ns (at least 0), scan_in[5] to u_rx_path.u_correct.roots_q[3]$_DFFE_PP_/SI; 1 of 19465 endpoints miss, by 0.009081 ns in all
 
-The same setup miss holds in bist and the same hold miss in shift and bist. Sign-off reads the
+The clocks check of the same run::
+
+    FAIL  clocks       21 of 24 items passed, 967 s
+            fail slew/func/TT: 267.39 ps (at most 60), u_regfile.u_link_registers.counter_q[10][6]$_SDFFCE_PN0P_/CLK; 76 of 9332 pins over
+
+The same setup miss holds in bist and the same hold miss in shift and bist, and the same clock
+slew miss in all three modes. Sign-off reads the
 hold miss at -9.1 ps, against -2.5 ps on the flow's extraction; the path starts at the port
 ``scan_in[5]``. The other slack items (apb_clk, the shift mode's setup, the typical corner)
 pass.

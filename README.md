@@ -86,7 +86,7 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | placement with spares, repair | 6,772 cells added with 684 spares and 76 tie cells, no 1.0 cell moved; repair added 101 buffers and swapped 297 threshold voltages; +32.4 ps setup on placement estimates | `k2-rc-place5`, `k2-rc-repair6`, `8784a41` |
 | route | 8,153 nets, zero markers in 64 minutes (second attempt after a DRT-1231) | `k2-rc-route4`, `8784a41` |
 | timing on the flow's extraction | setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32 registers of the new counter | `k2-rc-route4` |
-| sign-off slack and electrical checks (partial run) | setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (`scan_in[5]` to `roots_q[3]/SI`), 44 pins over the slew limit | `k2-rc-signoff1`, `12b7f1a` |
+| sign-off slack, clocks and electrical checks (partial run) | setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (`scan_in[5]` to `roots_q[3]/SI`), 44 pins over the slew limit; clock-pin slew 267 ps at TT against 60 ps (76 pins, worst at the new counter) | `k2-rc-signoff1`, `12b7f1a` |
 | frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
 | sign-off of `misti_fec_eco` | not run in full; `make signoff` now runs both levels | |
 
