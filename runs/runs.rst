@@ -515,3 +515,14 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 router markers
      - 6,886 cells added, 1,132 removed, 286 resized, 0 moved
      - k2_read_check_eco.rst
+   * - k2-rc-signoff1
+     - 12b7f1a
+     - sign-off's slack, clocks and electrical checks on the database of k2-rc-route4 (working
+       tree): setup, hold, slew and clock-pin slew fail
+     - -131.2
+     - -778.5
+     - -9.1
+     - n/a
+     - n/a
+     - 6,886 cells added
+     - k2_read_check_eco.rst
