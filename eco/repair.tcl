@@ -39,6 +39,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Clock leaves of the new registers (new buffers are placed with the patch below)
+source flow/clock_nets.tcl
+source eco/clock_leaves.tcl
+# The new cells and nets need estimates of their own
+estimate_parasitics -placement
+
 # The block's cells stay free, since the resizer cannot buffer a net with a dont_touch load
 # (RSZ-3006), and a threshold-voltage swap of a block cell on a patch path keeps its footprint,
 # pins and wires. Any other resize of a block cell is set back below.
@@ -211,6 +217,9 @@ foreach name [dict keys $patch_nets] {
   if {[$block findNet $name] ne "NULL"} {
     dict set nets $name 1
   }
+}
+foreach name [dict keys $clock_leaf_nets] {
+  dict set nets $name 1
 }
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

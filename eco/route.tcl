@@ -105,5 +105,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Threshold voltages on the routed timing follow in eco/post_route.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_route.sdc

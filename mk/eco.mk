@@ -70,10 +70,10 @@ $(ECO_RESULTS_1_1)/5_eco_place.odb: eco/place.tcl eco/spares.tcl $(ECO_RESULTS_1
 # A pin without access point stops the router; the stage is then run again in a fresh session,
 # which takes up the wires around every such pin so far (see eco/route.tcl).
 # Slew, capacitance and timing of the patch, repaired on its own cells and nets before the route
-$(ECO_RESULTS_1_1)/5_eco_repair.odb: eco/repair.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
+$(ECO_RESULTS_1_1)/5_eco_repair.odb: eco/repair.tcl eco/clock_leaves.tcl flow/clock_nets.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
 	$(ORFS_1_1) run RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
 
-$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/route.tcl $(ECO_RESULTS_1_1)/5_eco_repair.odb
+$(ECO_RESULTS_1_1)/5_eco_route.odb: eco/route.tcl $(ECO_RESULTS_1_1)/5_eco_repair.odb
 	rm -f $(ECO_RESULTS_1_1)/eco_blocked_pins.txt
 	for attempt in 1 2 3 4; do \
 	  $(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=eco_route && break; \
@@ -83,12 +83,19 @@ $(ECO_RESULTS_1_1)/6_1_fill.odb: eco/route.tcl $(ECO_RESULTS_1_1)/5_eco_repair.o
 	  echo "eco-read-check: attempt $$attempt stopped on a pin without access, trying again"; \
 	done
 
+# Timing of the routed patch on its own extraction: threshold-voltage swaps only, which keep
+# every cell's footprint, pins and wires, so nothing is routed again (see eco/post_route.tcl)
+$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/post_route.tcl $(ECO_RESULTS_1_1)/5_eco_route.odb
+	$(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/post_route.tcl RUN_LOG_NAME_STEM=eco_post_route
+
 $(ECO_RESULTS_1_1)/6_final.gds: $(ECO_RESULTS_1_1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=read_check do-6_report do-gds
 
-.PHONY: eco-place eco-repair eco-read-check
+.PHONY: eco-place eco-repair eco-route eco-post-route eco-read-check
 eco-place: $(ECO_RESULTS_1_1)/5_eco_place.odb
 eco-repair: $(ECO_RESULTS_1_1)/5_eco_repair.odb
+eco-route: $(ECO_RESULTS_1_1)/5_eco_route.odb
+eco-post-route: $(ECO_RESULTS_1_1)/6_1_fill.odb
 eco-read-check: $(ECO_RESULTS_1_1)/6_final.gds
 
 # Figures of the ECO: changes against the 1.0 database, and slack on the flow's extraction
@@ -106,8 +113,8 @@ eco-spares-image: $(ECO_RESULTS_1_1)/5_eco_place.odb
 # The table is committed. Run this only when the logic stage or the spares change, and read the
 # difference before committing it.
 .PHONY: eco-frozen-table
-eco-frozen-table: $(ECO_RESULTS_1_1)/5_eco_place.odb
-	ECO_PLACED=$(ECO_RESULTS_1_1)/5_eco_place.odb ECO_REMOVED=$(ECO_RESULTS_1_1)/5_eco_logic_removed.txt \
+eco-frozen-table: $(ECO_RESULTS_1_1)/5_eco_repair.odb
+	ECO_PLACED=$(ECO_RESULTS_1_1)/5_eco_repair.odb ECO_REMOVED=$(ECO_RESULTS_1_1)/5_eco_logic_removed.txt \
 	  ECO_START=$(ECO_RESULTS)/6_final.odb ECO_FROZEN_TOML=signoff/misti_fec_eco.frozen.toml \
 	  openroad -exit -no_init -no_splash -threads 1 eco/frozen_except.tcl
 

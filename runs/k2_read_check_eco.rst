@@ -549,3 +549,64 @@ slew miss in all three modes. Sign-off reads the
 hold miss at -9.1 ps, against -2.5 ps on the flow's extraction; the path starts at the port
 ``scan_in[5]``. The other slack items (apb_clk, the shift mode's setup, the typical corner)
 pass.
+
+Clock leaves and the post-route threshold stage
+-----------------------------------------------
+
+The clock misses of ``k2-rc-signoff1`` were read on the database of ``k2-rc-route4`` with the
+timer (``report_checks -path_delay min`` through the late capture clocks, net loads of the leaf
+buffers). The logic stage hangs each new register on the nearest leaf of the 1.0 tree at its
+seed point, and global placement then takes the registers away from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - new sinks
+     - what it does
+   * - ``clkbuf_grt_5``
+     - 14
+     - 123 ps slew at the slow corner, 83 ps at the fast corner; the capture clock of the hold
+       miss at ``roots_q[3]/SI`` comes through it late
+   * - ``leaf_10`` of one counter gate
+     - 14
+     - 113 ps slew
+   * - ``leaf_9`` of the same gate
+     - 19 (43 sinks in all)
+     - 83 ps slew
+   * - the new gate of ``CNT_BUFFER_FAULTS``
+     - 32 registers, no buffer
+     - 416 ps slew
+
+So the hold miss on the scan path is a clock miss and not a data miss. ``eco/clock_leaves.tcl``
+(sourced by ``eco/repair.tcl``) now moves the new registers of a 1.0 leaf, unless there are two
+or fewer and they lie inside the box of the leaf's 1.0 sinks, onto copies of that leaf's buffer
+(same cell, fed from the same net, groups of at most 12 sinks within 30 um half-perimeter, split
+at the median), and gives a new clock gate with more than ten sinks a root buffer and leaves of
+at most ten, the shape of the 1.0 counter gates. The 1.0 leaves keep their cells, places and
+1.0 sinks. The new buffers are listed as new clocked cells in the ``[frozen]`` table
+(``eco/frozen_except.tcl`` regenerates it).
+
+The setup miss on the read tree comes from routed wire that placement estimates cannot see.
+``eco/post_route.tcl`` is a new stage after the route: it extracts the routed database, then
+moves the regular- and low-threshold data gates of every path under the 20 ps margin to the
+super-low threshold of the same footprint, round by round, and then slows data gates on paths
+under 5 ps of hold by one step where setup keeps its floor. A threshold swap keeps the
+footprint, pins and wires, so nothing is routed again. Clock-network cells, registers, macros
+and spares are never swapped.
+
+Tried on the database of ``k2-rc-route4`` (variant ``rc_post_test``, working tree of
+``76e0d3f``): the setup part took the slow corner from -131.15 ps to +24.12 ps with 161 swaps,
+TNS 0. Its first hold part took the flavours in the wrong order (regular to low is a faster cell)
+and judged clock cells only by the nets' signal type: nine swaps, among them cells of the
+test-mode clock path whose nets are not typed clock, left setup at -433 ps and hold at -8.2 ps.
+The hold part now takes the flavours super-low to low to regular, keeps a swap only if the block's
+worst setup stays at its floor and its worst hold slack does not fall, and leaves out every
+instance on a net of the timer's clock network (``sta::find_all_clk_nets``). The corrected
+stage has not been run on ``k2-rc-route4``.
+
+Repair of the patch with the clock leaves (``make eco-repair``, 2 minutes 45 seconds): 26 leaf
+copies and 5 buffers under new gates (31 clock buffers), 161 threshold swaps in the block pass
+(none of a clock buffer) and 110 in the second, 5 hold buffers, no cell moved; worst setup on
+placement estimates -5.5 ps at ``eval_crc_term[26]`` (every gate of the path already super-low;
+launch clock 377 ps against 287 ps capture), hold +7.35 ps; 8,139 nets to route.
