@@ -21,3 +21,22 @@ model = ["$source/tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["$source/tb/models/fakeregfile_64x64.sv"]
+
+# The ECO's own targets, set from the repaired patch before its sign-off run (eco/compare.py on
+# the repaired database against the routed 1.0 database, commit 61dd124). They are not widened
+# after a run.
+# Cells added: the logic patch, its buffers and hold buffers, the 31 clock buffers of the new
+# registers' leaves, the spares and their tie cells; the route and the post-route stage add none.
+[[goal]]
+figure = "cells_added"
+max = 6911
+
+# Cells removed: the gates of the 1.0 netlist that the patch leaves without a load, and no other.
+[[goal]]
+figure = "cells_removed"
+max = 1132
+
+# Cells moved: none; new cells go into free sites only.
+[[goal]]
+figure = "cells_moved"
+max = 0
