@@ -610,3 +610,61 @@ copies and 5 buffers under new gates (31 clock buffers), 161 threshold swaps in 
 (none of a clock buffer) and 110 in the second, 5 hold buffers, no cell moved; worst setup on
 placement estimates -5.5 ps at ``eval_crc_term[26]`` (every gate of the path already super-low;
 launch clock 377 ps against 287 ps capture), hold +7.35 ps; 8,139 nets to route.
+
+Run k2-rc-route5
+----------------
+
+``make eco-read-check`` at commit ``377ec1c`` (working tree equal to it), on a build folder
+rebuilt from empty this session with ``make eco`` (release 1.0 and its ECO): logic, placement,
+repair with the clock leaves, route, the post-route stage, report and GDS. The first route
+attempt stopped after 45 minutes on ``DRT-1231`` at ``u_rx_path.u_correct.corrected_q[14]/SI``;
+the second took the wires around that pin up too (8,183 nets, wires of 1,956 taken up) and
+ended with zero markers, detailed route 3,520 s.
+
+The post-route stage on the routed extraction::
+
+    ECO post-route: before                      worst setup -163.26 ps, hold +4.04 ps, TNS -1,689.72 ps
+    ECO post-route: setup round 1, 272 gates to the super-low threshold
+    ECO post-route: after the setup swaps       worst setup -11.12 ps, TNS -28.27 ps
+    ECO post-route: hold round 1, 2 gates one threshold slower
+    ECO post-route: after                       worst setup -11.12 ps, hold +4.04 ps
+
+The worst hold path is that of release 1.0 (``beat_q[216]`` to replay macro 7's write data,
++4.04 ps at the fast corner with the 8 ps uncertainty), so the scan-path hold miss of
+``k2-rc-route4`` is gone with the clock leaves. Setup misses at ``eval_crc_term[26]`` (-11.12 ps;
+``eval_crc_term[55]`` next). The path, read with ``report_checks -format full_clock_expanded``
+on the repaired database: its launch clock comes through the seven delay buffers of the 1.0
+tree (340.6 ps against 254.1 ps at the capture register), every data gate is super-low, and the
+new delivery select ``eco_cell_064251`` drives its 41 loads through a serial chain of five
+buffers (``load_slew13010`` to ``load_slew13006``, about 100 ps) that the repair's slew pass
+built. A fanout tree in place of that chain is the next change; not made in this run.
+
+Against the signed-off 1.0 database (``eco/compare.py`` on ``6_final.odb``): cells_added 6,911,
+cells_removed 1,132, cells_resized 290, cells_moved 0, 6,227 new nets, 1,891 reconnected, and
+70,007 nets of the 1.0 database whose wires changed (1,107 of them clock nets), against 2,707
+in ``k2-rc-route4``. The route was given 8,183 nets; why the detailed router's later passes
+changed the wires of so many more has not been read yet.
+
+Sign-off's frozen check (``signoff run signoff/misti_fec_eco.toml --only frozen``, own output
+folder)::
+
+    PASS  frozen       7 of 7 items passed, 99 s
+            note: placement: frozen.except allows 1132 changes
+            note: clock_tree: frozen.except allows 272 changes
+
+The clock tree item, which failed in ``k2-rc-route4``, passes.
+
+Sign-off's slack and electrical checks on the same database (``signoff run
+signoff/misti_fec_eco.toml --only slack,electrical -j 8``, own output folder, working tree of
+``377ec1c`` with this record)::
+
+    PASS  electrical   19 of 19 items passed, 211 s
+    FAIL  slack        61 of 63 items passed, 212 s
+            fail setup/func/SS: -0.011123 ns (at least 0), u_rx_path.u_control.expected_spec_q[0]$_SDFFE_PP0P_/QN to u_rx_path.u_control.eval_crc_term[26]$_DFFE_PP_/D; 3 of 19493 endpoints miss, by 0.02827 ns in all
+            fail setup/bist/SS: -0.011123 ns (at least 0), u_rx_path.u_control.expected_spec_q[0]$_SDFFE_PP0P_/QN to u_rx_path.u_control.eval_crc_term[26]$_DFFE_PP_/D; 3 of 19528 endpoints miss, by 0.02827 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.011123 hold_slack_ns=0.004035
+
+Hold passes in every mode (+4.0 ps, the figure of release 1.0), and the slew and capacitance
+misses of ``k2-rc-signoff1`` are gone. The clocks check (clock-pin slew) was not run on this
+database. The rest of the sign-off (equiv, rtl, gate-level simulation, DRC, LVS, drop, power,
+goals) has not been run on it.

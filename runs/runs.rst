@@ -526,3 +526,15 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - n/a
      - 6,886 cells added
      - k2_read_check_eco.rst
+   * - k2-rc-route5
+     - 377ec1c
+     - release 1.1 rebuilt on a 1.0 database rebuilt from empty: clock leaves for the new
+       registers, route (zero markers in the second attempt after a DRT-1231), post-route
+       threshold swaps; frozen passes, setup misses at ``eval_crc_term[26]``
+     - -11.1
+     - -28.3
+     - +4.0
+     - n/a
+     - 0 router markers
+     - 6,911 cells added, 1,132 removed, 290 resized, 0 moved
+     - k2_read_check_eco.rst

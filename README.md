@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route4`, commit `8784a41`) but misses setup by 131 ps in the new read tree, hold by 9.1 ps, clock slew at the new counter, and the frozen clock tree (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route5`, commit `377ec1c`); frozen, hold and electrical checks pass, setup misses by 11.1 ps at one record-term path; the rest of its sign-off has not been run (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -88,11 +88,13 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | timing on the flow's extraction | setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32 registers of the new counter | `k2-rc-route4` |
 | sign-off slack, clocks and electrical checks (partial run) | setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (`scan_in[5]` to `roots_q[3]/SI`), 44 pins over the slew limit; clock-pin slew 267 ps at TT against 60 ps (76 pins, worst at the new counter) | `k2-rc-signoff1`, `12b7f1a` |
 | frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
-| sign-off of `misti_fec_eco` | not run in full; `make signoff` now runs both levels | |
+| rebuilt with clock leaves and the post-route threshold stage | route to zero markers (second attempt after a DRT-1231); post-route swaps took setup from -163.3 ps to -11.1 ps (272 gates), hold +4.0 ps; 6,911 cells added, 1,132 removed, 290 resized, 0 moved | `k2-rc-route5`, `377ec1c` |
+| sign-off frozen, slack and electrical checks (partial run) | frozen 7 of 7 (clock tree passes); electrical 19 of 19; slack fails setup only, -11.1 ps in func and bist at `eval_crc_term[26]` (3 endpoints); hold +4.0 ps passes | `k2-rc-route5` |
+| sign-off of `misti_fec_eco` | not run in full; `make signoff` runs both levels | |
 
-![Routed 1.1 ECO database](doc/images/k2_rc_route4_routed.png)
+![Routed 1.1 ECO database](doc/images/k2_rc_route5_routed.png)
 
-The routed ECO database of run `k2-rc-route4` (commit `8784a41`; not signed off), M2 to M9
+The routed ECO database of run `k2-rc-route5` (commit `377ec1c`; not signed off), M2 to M9
 drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
 
 ![Spare cells and patch](doc/images/k2_rc_place5_spares.png)
@@ -102,17 +104,16 @@ Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- The routed 1.1 database of `k2-rc-route4` misses setup by 131 ps in the new read tree: its
-  gates drive 22 to 34 fF of wire at regular threshold, which placement estimates did not show
-  (+32 ps). Hold misses by 2.5 ps on a scan path (9.1 ps in sign-off), a clock miss: the logic
-  stage hung new registers on 1.0 leaves that placement then took away from them, and the new
-  clock gate of `CNT_BUFFER_FAULTS` drives its 32 registers with no tree (416 ps of slew).
-  Commit `61dd124` gives the new registers copies of their leaf buffers and the new gates a
-  root and leaves (`eco/clock_leaves.tcl`), and adds a stage after the route that mends timing
-  on the routed extraction with threshold swaps only (`eco/post_route.tcl`; its setup part
-  took `k2-rc-route4` from -131.15 ps to +24.12 ps). The database rebuilt with both has not been
-  judged yet. On placement estimates one path stays at -5.5 ps (`eval_crc_term[26]`, every gate
-  already super-low, its launch clock 90 ps later than its capture clock).
+- The routed 1.1 database of `k2-rc-route5` misses setup by 11.1 ps at `eval_crc_term[26]`
+  (3 endpoints, func and bist). Its launch clock runs through the 1.0 tree's delay buffers, 86 ps
+  later than the capture clock, every data gate is already super-low, and the repair's slew
+  pass drives the new delivery select's 41 loads through a serial chain of five buffers (about
+  100 ps). A fanout tree in place of that chain is the next change. The clock leaves of commit
+  `61dd124` removed the hold miss (hold +4.0 ps, as in 1.0) and the slew misses of
+  `k2-rc-route4`; the clock-pin slew check has not been run on the new database.
+- The route of `k2-rc-route5` changed the wires of 70,007 nets of the 1.0 database, against
+  2,707 in `k2-rc-route4`, although it was given 8,183 nets; the cause has not been read, and
+  the goal on nets rerouted is not set.
 - The frozen clock tree failed on 21 clock buffers that the repair's threshold pass moved. The
   pass now skips the clock network (commit `12b7f1a`); the rebuilt repair swaps no clock buffer.
 - No full sign-off run of `misti_fec_eco` yet, so no DRC, LVS, drop, power, equiv, rtl, gate-level
