@@ -20,11 +20,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
-# Extraction, read for each corner as sign-off reads it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction (eco/extract.tcl, in a session of its own, since the extractor re-encodes the
+# wires of the database it runs on), read for each corner as sign-off reads it
 set spef $::env(RESULTS_DIR)/5_eco_route.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

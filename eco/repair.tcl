@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
 # Clock leaves of the new registers (new buffers are placed with the patch below)
 source flow/clock_nets.tcl
 source eco/clock_leaves.tcl
+# Trees in place of slew chains on the patch's nets of many loads
+source eco/fanout_trees.tcl
 # The new cells and nets need estimates of their own
 estimate_parasitics -placement
 

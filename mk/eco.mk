@@ -68,24 +68,30 @@ $(ECO_RESULTS_1_1)/5_eco_place.odb: eco/place.tcl eco/spares.tcl $(ECO_RESULTS_1
 	$(ORFS_1_1) run RUN_SCRIPT=eco/place.tcl RUN_LOG_NAME_STEM=eco_place
 
 # A pin without access point stops the router; the stage is then run again in a fresh session,
-# which takes up the wires around every such pin so far (see eco/route.tcl).
+# which takes up the wires around every such pin so far (see eco/route.tcl). The first attempt
+# starts from the pins that stopped earlier runs (eco/route_blocked_pins.txt): the first
+# attempts of k2-rc-route4 and k2-rc-route5 both stopped on the same pin after 35 and 45 minutes.
 # Slew, capacitance and timing of the patch, repaired on its own cells and nets before the route
-$(ECO_RESULTS_1_1)/5_eco_repair.odb: eco/repair.tcl eco/clock_leaves.tcl flow/clock_nets.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
+$(ECO_RESULTS_1_1)/5_eco_repair.odb: eco/repair.tcl eco/clock_leaves.tcl eco/fanout_trees.tcl flow/clock_nets.tcl $(ECO_RESULTS_1_1)/5_eco_place.odb
 	$(ORFS_1_1) run RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair
 
-$(ECO_RESULTS_1_1)/5_eco_route.odb: eco/route.tcl $(ECO_RESULTS_1_1)/5_eco_repair.odb
-	rm -f $(ECO_RESULTS_1_1)/eco_blocked_pins.txt
+$(ECO_RESULTS_1_1)/5_eco_route.odb: eco/route.tcl eco/route_blocked_pins.txt $(ECO_RESULTS_1_1)/5_eco_repair.odb
+	cp eco/route_blocked_pins.txt $(ECO_RESULTS_1_1)/eco_blocked_pins.txt
 	for attempt in 1 2 3 4; do \
+	  before=$$(wc -l < $(ECO_RESULTS_1_1)/eco_blocked_pins.txt); \
 	  $(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=eco_route && break; \
 	  cp $(ECO_LOGS_1_1)/eco_route.log $(ECO_LOGS_1_1)/eco_route_attempt_$$attempt.log; \
-	  blocked=$$(cat $(ECO_RESULTS_1_1)/eco_blocked_pins.txt 2>/dev/null | wc -l); \
-	  if [ $$attempt -eq 4 ] || [ $$blocked -lt $$attempt ]; then echo "eco-read-check: attempt $$attempt failed" >&2; exit 1; fi; \
+	  blocked=$$(wc -l < $(ECO_RESULTS_1_1)/eco_blocked_pins.txt); \
+	  if [ $$attempt -eq 4 ] || [ $$blocked -le $$before ]; then echo "eco-read-check: attempt $$attempt failed" >&2; exit 1; fi; \
 	  echo "eco-read-check: attempt $$attempt stopped on a pin without access, trying again"; \
 	done
 
 # Timing of the routed patch on its own extraction: threshold-voltage swaps only, which keep
 # every cell's footprint, pins and wires, so nothing is routed again (see eco/post_route.tcl)
-$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/post_route.tcl $(ECO_RESULTS_1_1)/5_eco_route.odb
+$(ECO_RESULTS_1_1)/5_eco_route.spef: eco/extract.tcl $(ECO_RESULTS_1_1)/5_eco_route.odb
+	$(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract
+
+$(ECO_RESULTS_1_1)/6_1_fill.odb: eco/post_route.tcl $(ECO_RESULTS_1_1)/5_eco_route.spef
 	$(ORFS) FLOW_VARIANT=read_check NUM_CORES=8 run RUN_SCRIPT=eco/post_route.tcl RUN_LOG_NAME_STEM=eco_post_route
 
 $(ECO_RESULTS_1_1)/6_final.gds: $(ECO_RESULTS_1_1)/6_1_fill.odb

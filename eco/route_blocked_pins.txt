@@ -1,0 +1,1 @@
+u_rx_path.u_correct.corrected_q\[14\]$_DFFE_PP_/SI
