@@ -3,17 +3,46 @@
 # by a serial chain of buffers along it. In k2-rc-route5 the new delivery select drove its 41
 # loads through five such buffers in series (about 100 ps at the slow corner), which left setup
 # at -11 ps at eval_crc_term[26]. Here each such net gets a tree instead: its loads are split
-# into groups of at most fanout_group_size pins within fanout_group_span_um (half-perimeter),
-# each group on a buffer of its own at the group's centre, and the groups' buffers are grouped
-# again while there are more than fanout_group_size of them. The repair that follows sizes them.
+# into as few groups of at most fanout_group_size pins within fanout_group_span_um
+# (half-perimeter) as the split allows, each group on a buffer of its own at the group's
+# centre, and the groups' buffers are grouped again while there are more than
+# fanout_group_size of them. The repair that follows sizes them.
 # Needs: block, patch_cells and patch_nets (dicts of the patch's cell and net names), and
-# sink_groups, net_driver (eco/clock_leaves.tcl) and centre (flow/clock_nets.tcl).
+# net_driver (eco/clock_leaves.tcl) and centre (flow/clock_nets.tcl).
 # New cells are named fanout_eco_N, their nets fanout_net_eco_N.
 
 set fanout_tree_min_loads 24
 set fanout_group_size 16
 set fanout_group_span_um 40.0
 set fanout_buffer BUFx6f_ASAP7_75t_SL
+
+# Groups of pins, as few as max_count allows, each within max_span (half-perimeter): the pins
+# are cut along the longer side of their box into two parts whose sizes follow the number of
+# groups that each part needs
+proc fanout_groups {iterms max_count max_span} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set x_list [lmap p $points {lindex $p 0}]
+  set y_list [lmap p $points {lindex $p 1}]
+  set width [expr {[tcl::mathfunc::max {*}$x_list] - [tcl::mathfunc::min {*}$x_list]}]
+  set height [expr {[tcl::mathfunc::max {*}$y_list] - [tcl::mathfunc::min {*}$y_list]}]
+  set count [llength $iterms]
+  set groups [expr {($count + $max_count - 1) / $max_count}]
+  if {$groups == 1 && ($width + $height <= $max_span || $count == 1)} {
+    return [list $iterms]
+  }
+  set groups [expr {max($groups, 2)}]
+  set low_groups [expr {$groups / 2}]
+  set low_count [expr {max(1, round(double($count) * $low_groups / $groups))}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set low [lmap p [lrange $sorted 0 [expr {$low_count - 1}]] {lindex $p 2}]
+  set high [lmap p [lrange $sorted $low_count end] {lindex $p 2}]
+  return [concat [fanout_groups $low $max_count $max_span] [fanout_groups $high $max_count $max_span]]
+}
 
 proc fanout_buffer {block master feed iterms} {
   set count $::fanout_buffers_made
@@ -53,7 +82,7 @@ foreach net_name [lsort [dict keys $patch_nets]] {
   while {[llength $loads] > $fanout_group_size} {
     set next {}
     set made 0
-    foreach group [sink_groups $loads $fanout_group_size $fanout_span] {
+    foreach group [fanout_groups $loads $fanout_group_size $fanout_span] {
       if {[llength $group] <= 2} {
         lappend next {*}$group
         continue
