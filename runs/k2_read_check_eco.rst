@@ -668,3 +668,98 @@ Hold passes in every mode (+4.0 ps, the figure of release 1.0), and the slew and
 misses of ``k2-rc-signoff1`` are gone. The clocks check (clock-pin slew) was not run on this
 database. The rest of the sign-off (equiv, rtl, gate-level simulation, DRC, LVS, drop, power,
 goals) has not been run on it.
+
+Fanout trees, extraction apart, run k2-rc-route6
+------------------------------------------------
+
+The machine was new again, so ``make eco`` rebuilt release 1.0 and its ECO from an empty build
+folder first (about 3 hours; its ECO route stopped once on ``DRT-1231`` at
+``u_tx_path.u_control.stage_frozen_q/SE`` and routed clean in the second attempt). Three
+changes to the 1.1 stages, each from a cause read on ``k2-rc-route5``:
+
+- The rerouted nets. ``eco/post_route.tcl`` extracted the routed database and then wrote it.
+  A test on the rebuilt 1.0 base database, loaded, extracted and written again with nothing
+  else done, gave 71,135 nets with other wire data by ``eco/compare.py`` (1,107 clock nets, the
+  clock count of ``k2-rc-route5``): the extractor rewrites every routed net's wire in the
+  session's database. The extraction now runs in a session of its own (``eco/extract.tcl``),
+  which writes only the SPEF that the post-route stage reads.
+- The setup miss. ``eco/fanout_trees.tcl``, sourced by ``eco/repair.tcl`` before its repair,
+  puts every patch net of more than 24 loads on a tree of ``BUFx6f`` buffers, in as few groups
+  of at most 16 loads within 40 um as the split allows, so that the repair's slew pass no
+  longer builds serial chains on them. The delivery select ``eco_net_064251`` has 95 loads
+  before any buffering (41 was the count behind the chain's first buffer). Trials of the
+  repair on the 1.0 base database (not the ECO's start, so one more leaf copy): groups of 10
+  by the clock leaves' median split gave 46 buffers on 7 nets and 6,928 cells added; groups of
+  16, 22 buffers on 6 nets, 6,916; only the two nets over 48 loads, 12 buffers, 6,917 (the
+  slew pass made up the difference). On the ECO's start, the median split gave 22 buffers and
+  6,913 cells added, over the goal of 6,911; the split by the number of groups that each part
+  needs gives 19 buffers and 6,911 (commit ``a2cd359``).
+- The route's first attempt. The first attempts of ``k2-rc-route4`` and ``k2-rc-route5`` both
+  stopped after 35 and 45 minutes on ``DRT-1231`` at ``u_rx_path.u_correct.corrected_q[14]/SI``.
+  ``eco/route_blocked_pins.txt`` names that pin, so the wires around it are taken up from the
+  first attempt.
+
+Run ``k2-rc-route6``: ``make eco-read-check`` at commit ``a2cd359`` on the rebuilt 1.0
+database. Repair (``make eco-repair``): 26 leaf copies and 5 buffers under new gates, 6 nets on
+fanout trees with 19 buffers, worst setup on placement estimates +20.53 ps (``k2-rc-route5``:
+-5.5 ps), hold +7.35 ps. Route in one attempt: 8,183 nets (wires of 1,956 taken up), zero
+markers, detailed route 3,679 s. The post-route stage on its own extraction::
+
+    ECO post-route: before                      worst setup -124.69 ps, hold +4.04 ps, TNS -1,463.21 ps
+    ECO post-route: setup round 1, 339 gates to the super-low threshold
+    ECO post-route: setup round 2, 7 gates to the super-low threshold
+    ECO post-route: after the setup swaps       worst setup +20.76 ps, TNS 0
+    ECO post-route: hold round 1, 2 gates one threshold slower
+    ECO post-route: after                       worst setup +20.76 ps, hold +4.04 ps
+
+Against the 1.0 database (``eco/compare.py`` on ``6_final.odb``): cells_added 6,911,
+cells_removed 1,132, cells_resized 287, cells_moved 0, 6,227 new nets, 1,891 reconnected, and
+2,709 nets of the 1.0 database whose wires changed (226 of them clock nets), against 70,007 in
+``k2-rc-route5``.
+
+Sign-off of the 1.1 database, run k2-rc-signoff2
+------------------------------------------------
+
+``make signoff-1.1 SIGNOFF_ARGS="-j 12"`` on the database of ``k2-rc-route6``, working tree of
+``a2cd359`` (the first full sign-off run of ``misti_fec_eco``; not ``--record``, not a clean
+checkout). From its log::
+
+    PASS  lock, placement, size, structure, grid, equiv, crossings, frozen, design, parasitics,
+          electrical, slack (63 of 63), corners, coverage, lvs, bench (16 of 16), routing, macros,
+          clocks (24 of 24), constrained, exceptions, sdc, drc, mutants, goals (6 of 6)
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL at 1420.0 ns, link cycle 1420: APB read of 0x048 gets apb_pslverr
+            (every other test fails on CNT_BUFFER_FAULTS reading -1, on both netlists)
+    ERROR power        0 of 1 items passed: the workload test=workload fails on the final netlist
+    ERROR ir           0 of 1 items passed: the same
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1 of 9514 registers' next states differ from the RTL: u_regfile.u_apb_slave.pslverr
+    ERROR record       runs/signoff.csv has no row for misti_fec_eco (the run was not --record)
+    SIGNOFF FAIL misti_fec_eco (not signed off): 25 passed; failed: gatesim, rtl, power, ir, record
+
+Figures of the passing checks: setup +20.8 ps at the slow corner in func and bist (the margin
+of +10 ps is met; release 1.0: +14.3 ps), hold +4.0 ps at the fast corner (as 1.0), clock-pin
+slew 43.1 ps at TT (limit 60), port registers within 29.5 ps of the mean (limit 50), zero DRC
+markers beyond the stock ones, LVS traced, equiv passes against ``files.synth``, frozen 7 of 7,
+goals cells_added 6,911 (at most 6,911), cells_removed 1,132, cells_moved 0; sign-off's
+nets_rerouted figure is 10,051 (new nets included; ``k2-rc-route4``: 10,025), cells_resized
+287. Mutants: two survivors, both of release 1.0 (11 and 17).
+
+The functional miss. The RTL check finds one register whose next state differs from the
+patched RTL: the APB slave's ``pslverr``, whose read decode the RTL patch widens to word 18
+(``CNT_BUFFER_FAULTS``, 0x048). The final netlist equals ``files.synth`` (equiv passes), so the
+miss is in the logic patch (``eco/netlist_diff.py``), not in placement or routing: every
+gate-level test of both netlists reads 0x048 with ``pslverr`` and fails. The 1.1 database is
+therefore functionally wrong in one register and cannot be signed off; the power and drop
+checks could not run, since their workload run fails on the netlist. The logic patch's own
+input-by-input comparison (``make eco-logic-check``) did not catch it, and no gate-level run
+of the 1.1 netlists had been made before this one.
+
+Own checks in the same run, on the 1.1 database: SLVT 4.58% (4.63% without the spares; limit
+32%), clock gating 93.19% (93.95% without the 76 spare flops; at least 90%), no replay-macro
+enable at idle and none outside a write or replay cycle at partial load, power ratios idle
+16.9% and partial load 37.2% of full load (6.118, 13.497 and 36.275 mW; limits 18% and 45%),
+the four-state check passes, and all 9 scan chains shift 2,332 cycles without a miss (168
+flops without a scan input and the 76 spare flops are outside the chains). The power-ratio
+runs stop at the end of their steady windows, before the bench reads ``CNT_BUFFER_FAULTS``, so
+they did not meet the miss.

@@ -538,3 +538,26 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 router markers
      - 6,911 cells added, 1,132 removed, 290 resized, 0 moved
      - k2_read_check_eco.rst
+   * - k2-rc-route6
+     - a2cd359
+     - release 1.1 on a 1.0 database rebuilt from empty: fanout trees on the patch's nets of
+       many loads, extraction in a session of its own, route in one attempt, post-route
+       threshold swaps
+     - +20.8
+     - 0
+     - +4.0
+     - n/a
+     - 0 router markers
+     - 6,911 cells added, 1,132 removed, 287 resized, 0 moved
+     - k2_read_check_eco.rst
+   * - k2-rc-signoff2
+     - a2cd359
+     - full sign-off of ``misti_fec_eco`` on the database of k2-rc-route6 (working tree): 25
+       checks pass; rtl fails on ``pslverr``, gatesim on every test, power and ir cannot run
+     - +20.8
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,880 cell area, 75,916 placed cells
+     - k2_read_check_eco.rst

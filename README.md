@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: RTL patch and bench pass; the ECO database is routed to zero router markers (run `k2-rc-route5`, commit `377ec1c`); frozen, hold and electrical checks pass, setup misses by 11.1 ps at one record-term path; the rest of its sign-off has not been run (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: first full sign-off run `k2-rc-signoff2` (commit `a2cd359`) passes 25 checks, among them slack (setup +20.8 ps, hold +4.0 ps), clocks, DRC, LVS, equiv, frozen and goals, but the logic patch misses the widened read decode of the APB slave's `pslverr`: the new register `CNT_BUFFER_FAULTS` (0x048) reads as an error on both netlists, so gatesim and rtl fail and power and drop cannot run (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -90,11 +90,13 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
 | rebuilt with clock leaves and the post-route threshold stage | route to zero markers (second attempt after a DRT-1231); post-route swaps took setup from -163.3 ps to -11.1 ps (272 gates), hold +4.0 ps; 6,911 cells added, 1,132 removed, 290 resized, 0 moved | `k2-rc-route5`, `377ec1c` |
 | sign-off frozen, slack and electrical checks (partial run) | frozen 7 of 7 (clock tree passes); electrical 19 of 19; slack fails setup only, -11.1 ps in func and bist at `eval_crc_term[26]` (3 endpoints); hold +4.0 ps passes | `k2-rc-route5` |
-| sign-off of `misti_fec_eco` | not run in full; `make signoff` runs both levels | |
+| fanout trees in place of slew chains, extraction in a session of its own, first route attempt seeded with the known blocked pin | route in one attempt, zero markers; post-route setup +20.8 ps, hold +4.0 ps; 6,911 cells added, 1,132 removed, 287 resized, 0 moved; 2,709 nets of the 1.0 database with changed wires (was 70,007, all but 2,707 from the extraction) | `k2-rc-route6`, `a2cd359` |
+| full sign-off of `misti_fec_eco` (working tree, not a clean checkout) | SIGNOFF FAIL: 25 checks pass (slack, clocks, electrical, DRC, LVS, equiv, frozen, goals, bench, mutants, coverage and the rest); rtl fails on `pslverr` (1 of 9,514 registers), gatesim fails every test on both netlists (0x048 reads as an error), power and ir cannot run, record not asked for | `k2-rc-signoff2`, `a2cd359` |
+| own checks on the 1.1 database | SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full load, four-state passes, 9 scan chains shift | `k2-rc-signoff2` |
 
-![Routed 1.1 ECO database](doc/images/k2_rc_route5_routed.png)
+![Routed 1.1 ECO database](doc/images/k2_rc_route6_routed.png)
 
-The routed ECO database of run `k2-rc-route5` (commit `377ec1c`; not signed off), M2 to M9
+The routed ECO database of run `k2-rc-route6` (commit `a2cd359`; not signed off), M2 to M9
 drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
 
 ![Spare cells and patch](doc/images/k2_rc_place5_spares.png)
@@ -104,26 +106,20 @@ Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- The routed 1.1 database of `k2-rc-route5` misses setup by 11.1 ps at `eval_crc_term[26]`
-  (3 endpoints, func and bist). Its launch clock runs through the 1.0 tree's delay buffers, 86 ps
-  later than the capture clock, every data gate is already super-low, and the repair's slew
-  pass drives the new delivery select's 41 loads through a serial chain of five buffers (about
-  100 ps). A fanout tree in place of that chain is the next change. The clock leaves of commit
-  `61dd124` removed the hold miss (hold +4.0 ps, as in 1.0) and the slew misses of
-  `k2-rc-route4`; the clock-pin slew check has not been run on the new database.
-- The route of `k2-rc-route5` changed the wires of 70,007 nets of the 1.0 database, against
-  2,707 in `k2-rc-route4`, although it was given 8,183 nets; the cause has not been read, and
-  the goal on nets rerouted is not set.
-- The frozen clock tree failed on 21 clock buffers that the repair's threshold pass moved. The
-  pass now skips the clock network (commit `12b7f1a`); the rebuilt repair swaps no clock buffer.
-- No full sign-off run of `misti_fec_eco` yet, so no DRC, LVS, drop, power, equiv, rtl, gate-level
-  simulation, own-check or view figure of the 1.1 database. `make signoff` runs both levels
-  (`signoff-1.0` and `signoff-1.1`, side by side with `make -j 2`), and has not been run from a
-  clean checkout.
-- The goals on cells added (6,911), cells removed (1,132) and cells moved (0) are in
-  `signoff/misti_fec_eco.toml`, set from the repaired patch; the goals on nets rerouted and cells
-  resized wait for the routed and post-route figures of the rebuilt database. The `[frozen]`
-  table is generated by `eco/frozen_except.tcl` into `signoff/misti_fec_eco.frozen.toml`.
+- The logic patch is wrong in one register. The RTL check of `k2-rc-signoff2` finds that the
+  next state of `u_regfile.u_apb_slave.pslverr` differs from the patched RTL, whose read decode
+  now takes word 18 (`CNT_BUFFER_FAULTS`, 0x048). The final netlist equals `files.synth`, so
+  the miss comes from `eco/netlist_diff.py`; every gate-level test of both netlists reads 0x048
+  as an error. Its cause in the script is being read; the fix needs the logic stage and all
+  that follows it again (placement, repair, route, post-route, sign-off).
+- The power and drop checks of `misti_fec_eco` have not run, since their workload run fails on
+  the netlist; no power or drop figure of the 1.1 database exists.
+- Setup is met with +20.8 ps (the margin asks for +10 ps) after the fanout trees of commit
+  `ec720c5`; hold +4.0 ps, as in 1.0.
+- Sign-off's nets_rerouted figure is 10,051, new nets included (2,709 nets of the 1.0 database
+  whose wires changed, by `eco/compare.py`); the goals on nets rerouted and cells resized are
+  not set yet. The goal on cells added is met with no room (6,911 of 6,911).
+- No clean-checkout `make signoff` of both levels, and no `--record` run of `misti_fec_eco`.
 - `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
   the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
 - The logic patch copies more than the RTL change needs (6,012 cells for a read tree of about
@@ -134,8 +130,8 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
 - The plan expected a stuck word to stop delivery. It does not: each flit that meets the word
   is marked bad, counted and replayed, and delivery goes on (runs/k2_read_check_tests.rst).
 - The ECO's 164 new flops are not in the scan chains.
-- The new runs have not run on the netlists yet (gate-level simulation comes with the ECO's
-  sign-off).
+- The RTL check's proof of the record-term registers (`eval_crc_term`) is undecided and rests on
+  sign-off's random runs.
 - `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
   built it.
 
