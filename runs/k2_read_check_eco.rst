@@ -762,4 +762,7 @@ enable at idle and none outside a write or replay cycle at partial load, power r
 the four-state check passes, and all 9 scan chains shift 2,332 cycles without a miss (168
 flops without a scan input and the 76 spare flops are outside the chains). The power-ratio
 runs stop at the end of their steady windows, before the bench reads ``CNT_BUFFER_FAULTS``, so
-they did not meet the miss.
+they did not meet the miss. The hand-off views built from the 1.1 database (``make views-eco``)
+pass all 21 of their checks. ``make ir-report-eco`` fails, as it must, with no drop report of
+the sign-off run (``FAIL no build/signoff/misti_fec_eco/ir/VDD.log``), and ``make signoff-1.1``
+ends with exit status 1.

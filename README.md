@@ -92,7 +92,7 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | sign-off frozen, slack and electrical checks (partial run) | frozen 7 of 7 (clock tree passes); electrical 19 of 19; slack fails setup only, -11.1 ps in func and bist at `eval_crc_term[26]` (3 endpoints); hold +4.0 ps passes | `k2-rc-route5` |
 | fanout trees in place of slew chains, extraction in a session of its own, first route attempt seeded with the known blocked pin | route in one attempt, zero markers; post-route setup +20.8 ps, hold +4.0 ps; 6,911 cells added, 1,132 removed, 287 resized, 0 moved; 2,709 nets of the 1.0 database with changed wires (was 70,007, all but 2,707 from the extraction) | `k2-rc-route6`, `a2cd359` |
 | full sign-off of `misti_fec_eco` (working tree, not a clean checkout) | SIGNOFF FAIL: 25 checks pass (slack, clocks, electrical, DRC, LVS, equiv, frozen, goals, bench, mutants, coverage and the rest); rtl fails on `pslverr` (1 of 9,514 registers), gatesim fails every test on both netlists (0x048 reads as an error), power and ir cannot run, record not asked for | `k2-rc-signoff2`, `a2cd359` |
-| own checks on the 1.1 database | SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full load, four-state passes, 9 scan chains shift | `k2-rc-signoff2` |
+| own checks and views on the 1.1 database | SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full load, four-state passes, 9 scan chains shift; the views pass all 21 checks; no drop maps (no drop run) | `k2-rc-signoff2` |
 
 ![Routed 1.1 ECO database](doc/images/k2_rc_route6_routed.png)
 
