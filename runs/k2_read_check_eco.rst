@@ -766,3 +766,45 @@ they did not meet the miss. The hand-off views built from the 1.1 database (``ma
 pass all 21 of their checks. ``make ir-report-eco`` fails, as it must, with no drop report of
 the sign-off run (``FAIL no build/signoff/misti_fec_eco/ir/VDD.log``), and ``make signoff-1.1``
 ends with exit status 1.
+
+Cause of the pslverr miss in the logic patch
+--------------------------------------------
+
+Read on the netlists of ``k2-rc-route6`` (not a flow run). A comparison of every register
+input, macro input and output port of the patched 1.0 netlist with the resynthesis (ABC, with
+registers as cut points matched by name; 20,438 pairs, one register matched by hand under its
+other name ``g_solver[0].last1_q``/``g_solver[1]``) finds one pair that differs, the D input of
+``u_regfile.u_apb_slave.pslverr``. Over all 2^21 values of its 21 inputs it differs on 12, every
+one a read of word 18 (0x048) started while the link side is ready, where the patched D is 1.
+A gate-level trace of the registers test on the sign-off's flat netlist, with a bound APB
+monitor, shows the access forwarded correctly and ``pslverr_q`` set in the same cycle.
+
+The input was correctly classed as changed; its new gates were built wrongly. ``Patch.available``
+in ``eco/netlist_diff.py`` took a 1.0 net as a copy of a new net when the two agreed on the
+2,048 random words of the simulation, with no proof. The copied gates of ``pslverr`` thus read
+two 1.0 access-decode nets that still take words 8 to 17; they differ from the new nets on 15
+of 2^18 and 3 of 2^17 input values, which random words almost never reach. The script's own
+``--check`` mode does report ``pslverr`` D as not proved equal (and exits 1), but the flow's
+rule runs the script without it, and ``make eco-logic-check`` had not been run on this patch.
+
+Fix (commit following this record): ``Patch.available`` no longer matches a net on simulation
+alone; such nets are left to ``prove_needed``, which matches them only after an ABC proof and
+otherwise copies their gates. The script so changed, run with the flow's command line (3 min 42 s,
+4.1 GB), gives 6,164 new gates in place of 5,848 and a patched netlist of 69,418 cells in place
+of 69,268; 114 new nets proved equal to 1.0 nets in place of 2. Of the 32 nets that had matched
+on simulation alone, 5 really differ (all in the APB access decode) and 27 are equal but not
+proved within ``prove_needed``'s limits, so their gates are copied: most of the 316 extra gates.
+The regenerated netlist is equal to the resynthesis in all 20,438 pairs by the same comparison,
+and a gate-level bench of it (flattened by yosys with the SS Liberty, the clock gate and macros
+as black boxes, built with sign-off's Verilator command) passes all 12 tests at seed 1; the same
+flattening of the old patched netlist fails as sign-off's run did. Not run: sign-off's own
+converter on the new netlist, seeds 2, 3 and all-ones, the fixed script's ``--check`` mode, and
+anything after the patch (logic stage, placement, route).
+
+Consequences for the ECO: the logic stage and everything after it must run again. The goal
+``cells_added`` (at most 6,911) was set from the faulty patch and is met with no room; a patch
+with 316 more gates will not meet it unless the 27 unproved nets are proved (a stronger proof
+there, decision diagrams or no cap of 16 leftovers for ``iprove``, has not been tried). The goal
+is not widened. The script still takes whole register inputs as unchanged on simulation alone
+in ``Patch.same`` (81 inputs of ``u_tx_path.u_encoder.remainder_q`` in this patch; all of them
+proved equal by the comparison above, but the path is open).

@@ -110,8 +110,13 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   next state of `u_regfile.u_apb_slave.pslverr` differs from the patched RTL, whose read decode
   now takes word 18 (`CNT_BUFFER_FAULTS`, 0x048). The final netlist equals `files.synth`, so
   the miss comes from `eco/netlist_diff.py`; every gate-level test of both netlists reads 0x048
-  as an error. Its cause in the script is being read; the fix needs the logic stage and all
-  that follows it again (placement, repair, route, post-route, sign-off).
+  as an error. Cause: the script took a 1.0 net as a copy of a new one when they agreed on its
+  random simulation words, without proof, and two 1.0 decode nets that still end at word 17
+  passed. The script now requires a proof there (runs/k2_read_check_eco.rst); its regenerated
+  netlist is formally equal to the resynthesis and passes the gate-level bench at seed 1, but the
+  logic stage and everything after it have not been run again. That patch has 316 more gates, so
+  the goal on cells added (6,911, set from the faulty patch, not widened) will be missed unless
+  the 27 equal but unproved nets are proved.
 - The power and drop checks of `misti_fec_eco` have not run, since their workload run fails on
   the netlist; no power or drop figure of the 1.1 database exists.
 - Setup is met with +20.8 ps (the margin asks for +10 ps) after the fanout trees of commit
