@@ -787,7 +787,7 @@ of 2^18 and 3 of 2^17 input values, which random words almost never reach. The s
 ``--check`` mode does report ``pslverr`` D as not proved equal (and exits 1), but the flow's
 rule runs the script without it, and ``make eco-logic-check`` had not been run on this patch.
 
-Fix (commit following this record): ``Patch.available`` no longer matches a net on simulation
+Fix (``eco/netlist_diff.py``, in the commit that adds this section): ``Patch.available`` no longer matches a net on simulation
 alone; such nets are left to ``prove_needed``, which matches them only after an ABC proof and
 otherwise copies their gates. The script so changed, run with the flow's command line (3 min 42 s,
 4.1 GB), gives 6,164 new gates in place of 5,848 and a patched netlist of 69,418 cells in place
