@@ -138,7 +138,8 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
 - The RTL check's proof of the record-term registers (`eval_crc_term`) is undecided and rests on
   sign-off's random runs.
 - `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
-  built it.
+  built it, and the pin-box part of `fanout_groups` in `eco/fanout_trees.tcl` repeats that of
+  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ).
 
 ## Building and testing
 
