@@ -40,10 +40,12 @@ eco-model: $(ECO_SOURCE)/design.json
 # The patch is taken from the resynthesis but applied to the 1.0 netlist, whose gates the
 # database holds: equiv cannot relate the routed gates to a fresh resynthesis, since ABC
 # regroups every XOR tree of the block when any RTL changes. 1_2_yosys_patched.v is the 1.0
-# netlist with the same patch, and the ECO's files.synth.
+# netlist with the same patch, and the ECO's files.synth. --check then proves every register,
+# macro and port input of the patched netlist equal to the resynthesis, and a patch that fails
+# it is deleted.
 $(ECO_RESULTS_1_1)/5_eco_logic.patch: eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v
 	$(PYTHON_EXE) eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v $@ \
-	  --netlist $(ECO_RESULTS_1_1)/1_2_yosys_patched.v
+	  --netlist $(ECO_RESULTS_1_1)/1_2_yosys_patched.v --check || { rm -f $@; exit 1; }
 
 $(ECO_RESULTS_1_1)/5_eco_logic.odb: eco/logic_patch.tcl $(ECO_RESULTS_1_1)/5_eco_logic.patch $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS_1_1)/5_eco_in.odb
@@ -54,10 +56,10 @@ $(ECO_RESULTS_1_1)/5_eco_logic.odb: eco/logic_patch.tcl $(ECO_RESULTS_1_1)/5_eco
 .PHONY: eco-logic eco-logic-check
 eco-logic: $(ECO_RESULTS_1_1)/5_eco_logic.odb
 
-# Input by input comparison of the patched 1.0 netlist with the resynthesis
+# Input by input comparison of the patched 1.0 netlist with the resynthesis, on its own
 eco-logic-check: $(ECO_RESULTS_1_1)/5_eco_logic.patch
-	$(PYTHON_EXE) eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v \
-	  $(ECO_RESULTS_1_1)/5_eco_logic_check.patch --check
+	$(PYTHON_EXE) eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v /dev/null \
+	  --check-only $(ECO_RESULTS_1_1)/1_2_yosys_patched.v
 
 # Placement and routing of the patch
 # New cells and spares go into free sites without moving a 1.0 cell. The detailed router keeps
