@@ -8,7 +8,9 @@
 #   slow corner goes to the super-low threshold of the same footprint, round by round;
 # - hold: a data gate on a path under the hold margin at the fast corner goes one step slower
 #   (super-low to low, low to regular), kept only where the block's worst setup slack stays over
-#   the margin and the worst hold slack improves.
+#   the margin and the worst hold slack improves;
+# - slew: the driver of a pin over the slew limit goes to the super-low threshold, kept where
+#   the worst hold slack does not fall.
 # Cells of the clock network (any pin that the timer counts as clock, the test-mode clock
 # multiplexers among them), registers, macros and dont_touch cells (the spares) are never
 # swapped. A first version took the flavours in the wrong order (regular to low is a faster
@@ -158,6 +160,58 @@ for {set round 1} {$round <= 10} {incr round} {
   incr hold_swaps $swaps
   if {!$swaps} break
 }
+
+# Slew
+# A pin over the slew limit gets a stronger driver: the net's driver goes to the super-low
+# threshold, kept only where the worst hold slack does not fall. In k2-rc-route7 one load of
+# a seven-load XNOR net read 320.17 ps against 320.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 5} {incr round} {
+  set swaps 0
+  set drivers {}
+  foreach pin [slew_violators] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal] && [$net_iterm getInst] ni $drivers} {
+        lappend drivers [$net_iterm getInst]
+      }
+    }
+  }
+  foreach inst $drivers {
+    if {![swappable $inst]} continue
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} continue
+    set target [$db findMaster $faster]
+    if {$target eq "NULL"} continue
+    set hold_before [sta::worst_slack -min]
+    $inst swapMaster $target
+    if {[sta::worst_slack -min] < $hold_before} {
+      $inst swapMaster [$db findMaster $name]
+      continue
+    }
+    if {![dict exists $start_masters [$inst getName]]} {
+      dict set start_masters [$inst getName] $name
+    }
+    puts $log "slew [$inst getName] $name $faster"
+    incr swaps
+  }
+  puts "ECO post-route: slew round $round, $swaps drivers to the super-low threshold"
+  incr slew_swaps $swaps
+  if {!$swaps} break
+}
 close $log
 
 # Cells whose flavour changed in the end, against the routed database
@@ -167,7 +221,7 @@ dict for {name master} $start_masters {
     incr changed
   }
 }
-puts "ECO post-route: $setup_swaps setup swaps, $hold_swaps hold swaps, $changed cells of another threshold than routed"
+puts "ECO post-route: $setup_swaps setup swaps, $hold_swaps hold swaps, $slew_swaps slew swaps, $changed cells of another threshold than routed"
 report_state "after"
 report_checks -path_delay max -scenes slow -fields {cap slew fanout} -digits 2
 report_checks -path_delay min -scenes fast -fields {cap slew fanout} -digits 2
