@@ -185,10 +185,13 @@ checks and views.
 State
 -----
 
-The last ECO database is that of run ``k2-rc-route4`` (commit ``8784a41``, in the working tree,
-not a clean checkout): 6,886 cells added, 1,132 swept, none moved, routed to zero router
-markers. It misses setup at the slow corner by 131.2 ps in the read tree, hold at the fast
-corner by 9.1 ps on a scan path (sign-off, run ``k2-rc-signoff1``), and the clock slew limit at the new counter's registers, and
-the frozen clock tree fails on 21 1.0 clock buffers that the repair moved to another threshold.
-No full sign-off of ``misti_fec_eco`` has run. The records are ``runs/k2_read_check_tests.rst``
-and ``runs/k2_read_check_eco.rst``, and the README lists what is open.
+The last ECO database is that of run ``k2-rc-route7`` with the post-route slew swap of
+``baf54b8``: 6,820 cells added, 1,145 swept, none moved, routed to zero router markers. Its
+sign-off in the working tree (run ``k2-rc-signoff4``, ``make signoff-1.1`` with ``--record``)
+gives SIGNOFF OPEN. Every check passes, among them rtl, gatesim, slack (setup +21.2 ps, hold
++4.0 ps), electrical, DRC, LVS, equiv, frozen, power (84.5 mW, an estimate) and drop (VDD 2.30%,
+VSS 1.67%), and the own checks and views pass. One own target is open in ``signoff/pending``:
+1,145 cells removed against at most 1,132, a goal that was counted on an earlier patch that
+was wrong in one register. Release 1.1 is therefore not signed off, and no clean-checkout
+``make signoff`` of both levels has run. The records are ``runs/k2_read_check_tests.rst`` and
+``runs/k2_read_check_eco.rst``, and the README lists what is open.

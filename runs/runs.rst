@@ -561,3 +561,38 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,880 cell area, 75,916 placed cells
      - k2_read_check_eco.rst
+   * - k2-rc-route7
+     - 915ae5d
+     - release 1.1 with the proved logic patch (5,922 new cells, 1,145 swept): route in one
+       attempt, post-route threshold swaps
+     - +21.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 router markers
+     - 6,820 cells added, 1,145 removed, 272 resized, 0 moved
+     - k2_read_check_eco.rst
+   * - k2-rc-signoff3
+     - e627731
+     - full sign-off of ``misti_fec_eco`` with ``--record`` (working tree): 27 checks pass, rtl,
+       gatesim, power and ir among them; electrical fails on one pin at 320.2 ps against 320;
+       goal cells_removed open
+     - +21.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,867 cell area, 6,820 cells added
+     - k2_read_check_eco.rst
+   * - k2-rc-signoff4
+     - baf54b8
+     - post-route slew swap (1 driver), then full sign-off of ``misti_fec_eco`` with
+       ``--record`` (working tree): SIGNOFF OPEN, 28 checks pass, the goal cells_removed open
+       (1,145 against 1,132); own checks and views pass
+     - +21.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,867 cell area, 6,820 cells added
+     - k2_read_check_eco.rst

@@ -25,7 +25,7 @@ model = ["$source/tb/models/fakeregfile_64x64.sv"]
 # The ECO's own targets, set from the repaired patch before its sign-off run (eco/compare.py on
 # the repaired database against the routed 1.0 database, commit 61dd124). They are not widened
 # after a run.
-# Cells added: the logic patch, its buffers and hold buffers, the 31 clock buffers of the new
+# Cells added: the logic patch, its buffers and hold buffers, the 30 clock buffers of the new
 # registers' leaves, the spares and their tie cells; the route and the post-route stage add none.
 [[goal]]
 figure = "cells_added"

@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: first full sign-off run `k2-rc-signoff2` (commit `a2cd359`) passes 25 checks, among them slack (setup +20.8 ps, hold +4.0 ps), clocks, DRC, LVS, equiv, frozen and goals, but the logic patch misses the widened read decode of the APB slave's `pslverr`: the new register `CNT_BUFFER_FAULTS` (0x048) reads as an error on both netlists, so gatesim and rtl fail and power and drop cannot run (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: sign-off run `k2-rc-signoff4` (commit `baf54b8`, working tree, `--record`) gives SIGNOFF OPEN, with all 28 checks passing (rtl, gatesim, slack at setup +21.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, power, drop 2.30%) and one own target open: 1,145 cells removed against at most 1,132, a goal counted on an earlier patch that was wrong in one register. No clean-checkout run yet (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -93,10 +93,15 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | fanout trees in place of slew chains, extraction in a session of its own, first route attempt seeded with the known blocked pin | route in one attempt, zero markers; post-route setup +20.8 ps, hold +4.0 ps; 6,911 cells added, 1,132 removed, 287 resized, 0 moved; 2,709 nets of the 1.0 database with changed wires (was 70,007, all but 2,707 from the extraction) | `k2-rc-route6`, `a2cd359` |
 | full sign-off of `misti_fec_eco` (working tree, not a clean checkout) | SIGNOFF FAIL: 25 checks pass (slack, clocks, electrical, DRC, LVS, equiv, frozen, goals, bench, mutants, coverage and the rest); rtl fails on `pslverr` (1 of 9,514 registers), gatesim fails every test on both netlists (0x048 reads as an error), power and ir cannot run, record not asked for | `k2-rc-signoff2`, `a2cd359` |
 | own checks and views on the 1.1 database | SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full load, four-state passes, 9 scan chains shift; the views pass all 21 checks; no drop maps (no drop run) | `k2-rc-signoff2` |
+| logic patch with every match proved (decision diagrams and `iprove` for all that fraiging leaves), checked by the flow with `--check` | 5,758 new gates (faulty patch 5,848, first fix 6,164), 164 new registers, 1,145 gates swept; no input rests on simulation; `--check-only` fails on the faulty patch's `pslverr` | `915ae5d`, `e627731` |
+| rebuilt ECO | route in one attempt, zero markers; post-route setup +21.2 ps, hold +4.0 ps; 6,820 cells added, 1,145 removed, 272 resized, 0 moved; 2,601 nets of the 1.0 database with changed wires | `k2-rc-route7`, `915ae5d` |
+| full sign-off with `--record` | SIGNOFF FAIL: 27 checks pass, rtl 7 of 7 and gatesim 24 of 24 among them; electrical fails on one pin at 320.2 ps against 320 ps | `k2-rc-signoff3`, `e627731` |
+| post-route slew swap, full sign-off with `--record` | SIGNOFF OPEN: 28 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.30% and VSS 1.67%; goal cells_removed open (1,145 of at most 1,132); own checks and views pass (SLVT 4.50%, gating 93.19%, idle 16.9%, partial load 37.2%) | `k2-rc-signoff4`, `baf54b8` |
 
-![Routed 1.1 ECO database](doc/images/k2_rc_route6_routed.png)
+![Routed 1.1 ECO database](doc/images/k2_rc_route7_routed.png)
 
-The routed ECO database of run `k2-rc-route6` (commit `a2cd359`; not signed off), M2 to M9
+The routed ECO database of run `k2-rc-signoff4` (route of `k2-rc-route7`, commit `baf54b8`;
+not signed off), M2 to M9
 drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
 
 ![Spare cells and patch](doc/images/k2_rc_place5_spares.png)
@@ -106,28 +111,19 @@ Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- The logic patch is wrong in one register. The RTL check of `k2-rc-signoff2` finds that the
-  next state of `u_regfile.u_apb_slave.pslverr` differs from the patched RTL, whose read decode
-  now takes word 18 (`CNT_BUFFER_FAULTS`, 0x048). The final netlist equals `files.synth`, so
-  the miss comes from `eco/netlist_diff.py`; every gate-level test of both netlists reads 0x048
-  as an error. Cause: the script took a 1.0 net as a copy of a new one when they agreed on its
-  random simulation words, without proof, and two 1.0 decode nets that still end at word 17
-  passed. The script now requires a proof there (runs/k2_read_check_eco.rst); its regenerated
-  netlist is formally equal to the resynthesis and passes the gate-level bench at seed 1, but the
-  logic stage and everything after it have not been run again. That patch has 316 more gates, so
-  the goal on cells added (6,911, set from the faulty patch, not widened) will be missed unless
-  the 27 equal but unproved nets are proved.
-- The power and drop checks of `misti_fec_eco` have not run, since their workload run fails on
-  the netlist; no power or drop figure of the 1.1 database exists.
-- Setup is met with +20.8 ps (the margin asks for +10 ps) after the fanout trees of commit
-  `ec720c5`; hold +4.0 ps, as in 1.0.
-- Sign-off's nets_rerouted figure is 10,051, new nets included (2,709 nets of the 1.0 database
-  whose wires changed, by `eco/compare.py`); the goals on nets rerouted and cells resized are
-  not set yet. The goal on cells added is met with no room (6,911 of 6,911).
-- No clean-checkout `make signoff` of both levels, and no `--record` run of `misti_fec_eco`.
+- The goal on cells removed is missed: 1,145 against at most 1,132 (`signoff/pending`). The
+  goal was counted on the patch of `k2-rc-route6`, which reused 20 gates of the 1.0 APB address
+  decode as copies of new nets and so missed the new read decode of `pslverr` (0x048 read as
+  an error). The proved patch leaves those gates without a load and sweeps them. The goal is
+  not widened; the frozen check passes with exactly the swept gates excepted.
+- No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`.
+  `k2-rc-signoff4` ran in a working tree whose build was carried over.
+- Setup is met with +21.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
+- Sign-off's nets_rerouted figure is 9,864, new nets included (2,601 nets of the 1.0 database
+  whose wires changed, by `eco/compare.py`); no goal is set on nets rerouted or cells resized.
 - `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
   the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
-- The logic patch copies more than the RTL change needs (6,012 cells for a read tree of about
+- The logic patch copies more than the RTL change needs (5,922 cells for a read tree of about
   4,000): the resynthesis folds the new logic into existing XOR trees, so the logic stage finds
   no old net for parts of them.
 - The check does not cover the correction XOR, since the read data has a tree of its own; the
@@ -139,7 +135,8 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   sign-off's random runs.
 - `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
   built it, and the pin-box part of `fanout_groups` in `eco/fanout_trees.tcl` repeats that of
-  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ).
+  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ). In `eco/post_route.tcl` the
+  slew swaps repeat the try-and-undo lines of the hold swaps.
 
 ## Building and testing
 
