@@ -9,8 +9,8 @@
 # - hold: a data gate on a path under the hold margin at the fast corner goes one step slower
 #   (super-low to low, low to regular), kept only where the block's worst setup slack stays over
 #   the margin and the worst hold slack improves;
-# - slew: the driver of a pin over the slew limit goes to the super-low threshold, kept where
-#   the worst hold slack does not fall.
+# - slew: the driver of a pin over the slew limit goes to the super-low threshold, kept as a
+#   hold swap is.
 # Cells of the clock network (any pin that the timer counts as clock, the test-mode clock
 # multiplexers among them), registers, macros and dont_touch cells (the spares) are never
 # swapped. A first version took the flavours in the wrong order (regular to low is a faster
@@ -128,8 +128,26 @@ report_state "after the setup swaps"
 
 # Hold
 set hold_swaps 0
-# The setup floor of a hold swap: the margin, or the worst setup slack if that is below it
+# The setup floor of a hold or slew swap: the margin, or the worst setup slack if that is below it
 set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
+
+# Swap a gate, kept only if the block keeps its setup floor and its worst hold slack does not fall
+proc try_swap {inst target kind} {
+  global db log setup_floor start_masters
+  set name [[$inst getMaster] getName]
+  set hold_before [sta::worst_slack -min]
+  $inst swapMaster $target
+  if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_before} {
+    $inst swapMaster [$db findMaster $name]
+    return 0
+  }
+  if {![dict exists $start_masters [$inst getName]]} {
+    dict set start_masters [$inst getName] $name
+  }
+  puts $log "$kind [$inst getName] $name [$target getName]"
+  return 1
+}
+
 set slower_of {SL L L R}
 for {set round 1} {$round <= 10} {incr round} {
   set swaps 0
@@ -141,20 +159,7 @@ for {set round 1} {$round <= 10} {incr round} {
     if {![dict exists $slower_of $flavour]} continue
     set target [$db findMaster $stem[dict get $slower_of $flavour]]
     if {$target eq "NULL"} continue
-    set hold_before [sta::worst_slack -min]
-    $inst swapMaster $target
-    # Kept only if the block keeps its setup floor and its worst hold slack does not fall
-    set setup_after [sta::worst_slack -max]
-    set hold_after [sta::worst_slack -min]
-    if {$setup_after < $setup_floor || $hold_after < $hold_before} {
-      $inst swapMaster [$db findMaster $name]
-      continue
-    }
-    if {![dict exists $start_masters [$inst getName]]} {
-      dict set start_masters [$inst getName] $name
-    }
-    puts $log "hold [$inst getName] $name [$target getName]"
-    incr swaps
+    incr swaps [try_swap $inst $target hold]
   }
   puts "ECO post-route: hold round $round, $swaps gates one threshold slower"
   incr hold_swaps $swaps
@@ -163,8 +168,8 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # Slew
 # A pin over the slew limit gets a stronger driver: the net's driver goes to the super-low
-# threshold, kept only where the worst hold slack does not fall. In k2-rc-route7 one load of
-# a seven-load XNOR net read 320.17 ps against 320.
+# threshold, kept as a hold swap is. In k2-rc-route7 one load of a seven-load XNOR net read
+# 320.17 ps against 320.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -196,17 +201,7 @@ for {set round 1} {$round <= 5} {incr round} {
     if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} continue
     set target [$db findMaster $faster]
     if {$target eq "NULL"} continue
-    set hold_before [sta::worst_slack -min]
-    $inst swapMaster $target
-    if {[sta::worst_slack -min] < $hold_before} {
-      $inst swapMaster [$db findMaster $name]
-      continue
-    }
-    if {![dict exists $start_masters [$inst getName]]} {
-      dict set start_masters [$inst getName] $name
-    }
-    puts $log "slew [$inst getName] $name $faster"
-    incr swaps
+    incr swaps [try_swap $inst $target slew]
   }
   puts "ECO post-route: slew round $round, $swaps drivers to the super-low threshold"
   incr slew_swaps $swaps

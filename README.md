@@ -135,8 +135,7 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   sign-off's random runs.
 - `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
   built it, and the pin-box part of `fanout_groups` in `eco/fanout_trees.tcl` repeats that of
-  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ). In `eco/post_route.tcl` the
-  slew swaps repeat the try-and-undo lines of the hold swaps.
+  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ).
 
 ## Building and testing
 
