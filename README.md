@@ -170,7 +170,7 @@ supply fails it, then `signoff run --early` on the placed database, and
 | `make eco-source`, `make eco-bench-source` | the patched copy of the sources for release 1.1, and the 1.0 sources with the new bench alone |
 | `make eco-synth`, `make eco-logic`, `make eco-place`, `make eco-repair`, `make eco-read-check` | release 1.1 ECO stages: synthesis of the patched copy, logic patch on the 1.0 database, placement with spares, repair of the patch, routing and GDS (variant `read_check`) |
 | `make eco-figures`, `make eco-frozen-table`, `make eco-image` | changes and slack of the 1.1 database against 1.0, the frozen table of the sign-off configuration, and the picture of the routed ECO |
-| `make eco-logic-check` | the logic patch compared input by input with the resynthesis |
+| `make eco-logic-check` | the patched 1.0 netlist proved equal to the resynthesis, input by input (the logic rule runs the same check and deletes a patch that fails it) |
 | `make own-checks-eco`, `make views-eco`, `make ir-report-eco` | own checks, hand-off views and drop maps of the 1.1 database |
 | `make eco-model` | the Murphi models of the patched copy |
 
