@@ -115,7 +115,9 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   goal was counted on the patch of `k2-rc-route6`, which reused 20 gates of the 1.0 APB address
   decode as copies of new nets and so missed the new read decode of `pslverr` (0x048 read as
   an error). The proved patch leaves those gates without a load and sweeps them. The goal is
-  not widened; the frozen check passes with exactly the swept gates excepted.
+  not widened; the frozen check passes with exactly the swept gates excepted. The next attempt
+  is a patch that keeps the 1.0 input of `pslverr` and masks word 18 with a few gates, which
+  `eco/netlist_diff.py` cannot build yet (runs/k2_read_check_eco.rst).
 - No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`.
   `k2-rc-signoff4` ran in a working tree whose build was carried over.
 - Setup is met with +21.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
