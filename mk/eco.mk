@@ -40,9 +40,11 @@ eco-model: $(ECO_SOURCE)/design.json
 # The patch is taken from the resynthesis but applied to the 1.0 netlist, whose gates the
 # database holds: equiv cannot relate the routed gates to a fresh resynthesis, since ABC
 # regroups every XOR tree of the block when any RTL changes. 1_2_yosys_patched.v is the 1.0
-# netlist with the same patch, and the ECO's files.synth. --check then proves every register,
-# macro and port input of the patched netlist equal to the resynthesis, and a patch that fails
-# it is deleted.
+# netlist with the same patch, and the ECO's files.synth. A changed input whose cone reads few
+# registers and ports keeps its 1.0 cone and takes a small correction (the 1.0 function AND, OR
+# or XOR a cover mapped by ABC) where that changes fewer cells than a copy of the new cone.
+# --check then proves every register, macro and port input of the patched netlist equal to the
+# resynthesis, and a patch that fails it is deleted.
 $(ECO_RESULTS_1_1)/5_eco_logic.patch: eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v
 	$(PYTHON_EXE) eco/netlist_diff.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS_1_1)/1_2_yosys.v $@ \
 	  --netlist $(ECO_RESULTS_1_1)/1_2_yosys_patched.v --check || { rm -f $@; exit 1; }
