@@ -422,8 +422,18 @@ foreach target $targets {
     incr rewired
     continue
   }
+  # A port's own net feeds only its port buffer (the electrical check on port buffers), so a
+  # pin takes a net behind the buffer where the signal has one
+  set candidates {}
+  foreach net [signal_tree $id] {
+    if {![llength [$net getBTerms]]} {
+      lappend candidates $net
+    }
+  }
+  if {![llength $candidates]} {
+    set candidates [signal_tree $id]
+  }
   # A clock pin goes on a leaf of its tree; a new clock gate's own net has no leaf yet
-  set candidates [signal_tree $id]
   if {$kind eq "clock"} {
     set leaves {}
     foreach net $candidates {
