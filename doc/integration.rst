@@ -517,8 +517,10 @@ Release 1.1
 ===========
 
 Release 1.1 changes the receive verdict as a functional ECO on the routed release 1.0 database
-(Misti-FEC specification, Read check and Spare cells). It is not signed off yet; release 1.0
-stays the signed-off block, and the figures in the other sections are those of 1.0.
+(Misti-FEC specification, Read check and Spare cells). Its database passes sign-off in the
+working tree (run ``k2-rc-signoff6``), but it is not released until a clean-checkout sign-off
+of both levels has run; release 1.0 stays the released block, and the figures in the other
+sections are those of 1.0.
 
 A delivered flit is judged by the CRC of its corrected beats as read from the receive buffer,
 so a fault in a receive macro can no longer reach the fabric inside a flit marked good. The
@@ -594,10 +596,10 @@ with open outputs:
 control (9 groups), the register file (9), the receive verdict logic (8) and the receive control
 (10). A change that uses a spare flop must join its clock to a leaf of the tree.
 
-.. figure:: images/k2_rc_place5_spares.png
+.. figure:: images/k2_rc_route9_spares.png
 
    Spare cells (red) and the cells of the patch (blue) on the placed ECO of run
-   ``k2-rc-place5``, over the block's cells (grey) and macros.
+   ``k2-rc-route9`` (commit ``e0873f1``), over the block's cells (grey) and macros.
 
 Known weaknesses
 ================
@@ -606,7 +608,7 @@ Known weaknesses
   flit comes from its arrival CRC and error pattern, never from the beats read back from the
   receive buffer, so a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a
   fault, so the chip should run it at bring-up and whenever it can take the link down. Release
-  1.1 removes this weakness (see `Release 1.1`_) and is not signed off yet.
+  1.1 removes this weakness (see `Release 1.1`_) and is not released yet.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
 - Hold inside the block and at its ports is met with +4.0 ps at the fast corner on the release
   build (run ``k2-signoff5``), and the flow's ECO keeps only 3 ps on its own extraction. Flat

@@ -185,13 +185,15 @@ checks and views.
 State
 -----
 
-The last ECO database is that of run ``k2-rc-route7`` with the post-route slew swap of
-``baf54b8``: 6,820 cells added, 1,145 swept, none moved, routed to zero router markers. Its
-sign-off in the working tree (run ``k2-rc-signoff4``, ``make signoff-1.1`` with ``--record``)
-gives SIGNOFF OPEN. Every check passes, among them rtl, gatesim, slack (setup +21.2 ps, hold
-+4.0 ps), electrical, DRC, LVS, equiv, frozen, power (84.5 mW, an estimate) and drop (VDD 2.30%,
-VSS 1.67%), and the own checks and views pass. One own target is open in ``signoff/pending``:
-1,145 cells removed against at most 1,132, a goal that was counted on an earlier patch that
-was wrong in one register. Release 1.1 is therefore not signed off, and no clean-checkout
-``make signoff`` of both levels has run. The records are ``runs/k2_read_check_tests.rst`` and
+The last ECO database is that of run ``k2-rc-route9`` (commit ``e0873f1``): 6,653 cells added,
+824 swept, none moved, routed to zero router markers. Its logic patch keeps the 1.0 cones of 33
+changed APB inputs and corrects them with a few gates, which took the swept gates from 1,145 to
+824 against a goal of at most 1,132 (second attempt on that goal; the goal was not widened).
+Its sign-off in the working tree (run ``k2-rc-signoff6``, ``make signoff-1.1`` with
+``--record``) gives SIGNOFF PASS for ``misti_fec_eco``: 29 checks pass, among them rtl,
+gatesim, slack (setup +20.2 ps, hold +4.0 ps), electrical, DRC, LVS, equiv, frozen, goals,
+power (84.5 mW, an estimate) and drop (VDD 2.31%, VSS 1.67%), and the own checks and views
+pass. Release 1.1 is still not released: no clean-checkout ``make signoff`` of both levels and
+no ``--release`` run of ``misti_fec_eco`` have been made, and the figures above come from a
+build carried over between runs. The records are ``runs/k2_read_check_tests.rst`` and
 ``runs/k2_read_check_eco.rst``, and the README lists what is open.

@@ -596,3 +596,50 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,867 cell area, 6,820 cells added
      - k2_read_check_eco.rst
+   * - k2-rc-route8
+     - 0e958aa
+     - release 1.1 with the rectified logic patch (33 inputs keep their 1.0 cone with a
+       correction; 5,761 new cells, 824 swept): route in one attempt, post-route threshold swaps
+     - +20.4
+     - 0
+     - +4.0
+     - n/a
+     - 0 router markers
+     - 6,664 cells added, 824 removed, 271 resized, 0 moved
+     - k2_read_check_eco.rst
+   * - k2-rc-signoff5
+     - 0e958aa
+     - full sign-off of ``misti_fec_eco`` on the database of k2-rc-route8 with ``--record``
+       (working tree): 28 checks pass, goals 6 of 6 among them (824 cells removed); electrical
+       fails on port_buffers (a patch cell on the port net of ``apb_paddr[11]``); own checks and
+       views pass
+     - +20.4
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,881 cell area, 6,664 cells added
+     - k2_read_check_eco.rst
+   * - k2-rc-route9
+     - e0873f1
+     - release 1.1 rebuilt from the logic stage with port nets left out of the patch's
+       connections: route in one attempt, post-route threshold swaps
+     - +20.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 router markers
+     - 6,653 cells added, 824 removed, 277 resized, 0 moved
+     - k2_read_check_eco.rst
+   * - k2-rc-signoff6
+     - e0873f1
+     - full sign-off of ``misti_fec_eco`` on the database of k2-rc-route9 with ``--record``
+       (working tree): SIGNOFF PASS, 29 checks pass, goals 6 of 6 (824 cells removed); own
+       checks and views pass
+     - +20.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,880 cell area, 6,653 cells added
+     - k2_read_check_eco.rst

@@ -15,12 +15,12 @@ M2 to M9 drawn from its GDS by
 macros in the north-east (the dark areas, since the macro models have no layout), with the M8
 and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: release 1.0 is signed off; release 1.1 is in progress and not signed off.**
+**Status: release 1.0 is signed off and is the release. Release 1.1 gives SIGNOFF PASS in the working tree (run `k2-rc-signoff6`), but its clean-checkout sign-off and release run have not been made, so it is not released.**
 
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not signed off: sign-off run `k2-rc-signoff4` (commit `baf54b8`, working tree, `--record`) gives SIGNOFF OPEN, with all 28 checks passing (rtl, gatesim, slack at setup +21.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, power, drop 2.30%) and one own target open: 1,145 cells removed against at most 1,132, a goal counted on an earlier patch that was wrong in one register. No clean-checkout run yet (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not released: sign-off run `k2-rc-signoff6` (commit `e0873f1`, working tree, `--record`) gives **SIGNOFF PASS** for `misti_fec_eco`, 29 checks passing (rtl, gatesim, slack at setup +20.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, goals, power, drop 2.31%), with the own checks and views passing. No clean-checkout `make signoff` of both levels and no `--release` run yet (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -97,35 +97,34 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | rebuilt ECO | route in one attempt, zero markers; post-route setup +21.2 ps, hold +4.0 ps; 6,820 cells added, 1,145 removed, 272 resized, 0 moved; 2,601 nets of the 1.0 database with changed wires | `k2-rc-route7`, `915ae5d` |
 | full sign-off with `--record` | SIGNOFF FAIL: 27 checks pass, rtl 7 of 7 and gatesim 24 of 24 among them; electrical fails on one pin at 320.2 ps against 320 ps | `k2-rc-signoff3`, `e627731` |
 | post-route slew swap, full sign-off with `--record` | SIGNOFF OPEN: 28 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.30% and VSS 1.67%; goal cells_removed open (1,145 of at most 1,132); own checks and views pass (SLVT 4.50%, gating 93.19%, idle 16.9%, partial load 37.2%) | `k2-rc-signoff4`, `baf54b8` |
+| logic patch with rectification: a changed input with few register and port inputs keeps its 1.0 cone and takes a correction (1.0 function AND, OR or XOR a cover mapped by ABC) where that changes fewer cells | 33 inputs rectified (`pslverr` and the 32 bits of `response_data`); 5,761 cells added by the logic stage (was 5,922), 824 gates swept (was 1,145); `--check` proves all 1,752 inputs | `0e958aa` |
+| rebuilt ECO | route in one attempt, zero markers; post-route setup +20.4 ps, hold +4.0 ps; 6,664 cells added, 824 removed, 271 resized, 0 moved | `k2-rc-route8`, `0e958aa` |
+| full sign-off with `--record` | SIGNOFF FAIL: 28 checks pass, goals 6 of 6 among them; electrical fails on port_buffers: a patch cell on the port's own net of `apb_paddr[11]`; own checks and views pass | `k2-rc-signoff5`, `0e958aa` |
+| logic stage leaves port nets out of the patch's connections; rebuilt ECO | route in one attempt, zero markers; post-route setup +20.2 ps, hold +4.0 ps; 6,653 cells added, 824 removed, 277 resized, 0 moved; 2,239 nets of the 1.0 database with changed wires | `k2-rc-route9`, `e0873f1` |
+| full sign-off with `--record` | **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle 16.9%, partial load 37.2%, 9 scan chains) | `k2-rc-signoff6`, `e0873f1` |
 
-![Routed 1.1 ECO database](doc/images/k2_rc_route7_routed.png)
+![Routed 1.1 ECO database](doc/images/k2_rc_route9_routed.png)
 
-The routed ECO database of run `k2-rc-signoff4` (route of `k2-rc-route7`, commit `baf54b8`;
-not signed off), M2 to M9
+The routed ECO database of run `k2-rc-signoff6` (route of `k2-rc-route9`, commit `e0873f1`;
+SIGNOFF PASS in the working tree, not released), M2 to M9
 drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
 
-![Spare cells and patch](doc/images/k2_rc_place5_spares.png)
+![Spare cells and patch](doc/images/k2_rc_route9_spares.png)
 
-Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2-rc-place5`
-(commit `8784a41`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
+Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2-rc-route9`
+(commit `e0873f1`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- The goal on cells removed is missed: 1,145 against at most 1,132 (`signoff/pending`). The
-  goal was counted on the patch of `k2-rc-route6`, which reused 20 gates of the 1.0 APB address
-  decode as copies of new nets and so missed the new read decode of `pslverr` (0x048 read as
-  an error). The proved patch leaves those gates without a load and sweeps them. The goal is
-  not widened; the frozen check passes with exactly the swept gates excepted. The next attempt
-  is a patch that keeps the 1.0 input of `pslverr` and masks word 18 with a few gates, which
-  `eco/netlist_diff.py` cannot build yet (runs/k2_read_check_eco.rst).
 - No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`.
-  `k2-rc-signoff4` ran in a working tree whose build was carried over.
-- Setup is met with +21.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
-- Sign-off's nets_rerouted figure is 9,864, new nets included (2,601 nets of the 1.0 database
+  `k2-rc-signoff6` ran in a working tree whose build was carried over; until both have run,
+  release 1.0 stays the release.
+- Setup is met with +20.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
+- Sign-off's nets_rerouted figure is 9,010, new nets included (2,239 nets of the 1.0 database
   whose wires changed, by `eco/compare.py`); no goal is set on nets rerouted or cells resized.
 - `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
   the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
-- The logic patch copies more than the RTL change needs (5,922 cells for a read tree of about
+- The logic patch copies more than the RTL change needs (5,761 cells for a read tree of about
   4,000): the resynthesis folds the new logic into existing XOR trees, so the logic stage finds
   no old net for parts of them.
 - The check does not cover the correction XOR, since the read data has a tree of its own; the
@@ -134,7 +133,10 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   is marked bad, counted and replayed, and delivery goes on (runs/k2_read_check_tests.rst).
 - The ECO's 164 new flops are not in the scan chains.
 - The RTL check's proof of the record-term registers (`eval_crc_term`) is undecided and rests on
-  sign-off's random runs.
+  sign-off's random runs (718 of 30,271 compare points, 20,000 cycles, in `k2-rc-signoff6`).
+- Rectification is tried only on register inputs whose cones read at most 22 registers and
+  ports, and never on output ports or the inputs that the residue trees' substitution repairs;
+  the rest are copies of the resynthesis.
 - `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
   built it, and the pin-box part of `fanout_groups` in `eco/fanout_trees.tcl` repeats that of
   `sink_groups` in `eco/clock_leaves.tcl` (the splits differ).
