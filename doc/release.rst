@@ -193,7 +193,8 @@ Its sign-off in the working tree (run ``k2-rc-signoff6``, ``make signoff-1.1`` w
 ``--record``) gives SIGNOFF PASS for ``misti_fec_eco``: 29 checks pass, among them rtl,
 gatesim, slack (setup +20.2 ps, hold +4.0 ps), electrical, DRC, LVS, equiv, frozen, goals,
 power (84.5 mW, an estimate) and drop (VDD 2.31%, VSS 1.67%), and the own checks and views
-pass. Release 1.1 is still not released: no clean-checkout ``make signoff`` of both levels and
-no ``--release`` run of ``misti_fec_eco`` have been made, and the figures above come from a
-build carried over between runs. The records are ``runs/k2_read_check_tests.rst`` and
+pass. ``signoff run --release`` on the same build passes the release bars (run
+``k2-rc-signoff7``, commit ``8e13d91``: 30 checks, record 19 of 19). Release 1.1 is still not
+released: no clean-checkout ``make signoff`` of both levels and no release run from a clean
+checkout have been made, and the figures above come from a build carried over between runs. The records are ``runs/k2_read_check_tests.rst`` and
 ``runs/k2_read_check_eco.rst``, and the README lists what is open.

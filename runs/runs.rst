@@ -643,3 +643,14 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,880 cell area, 6,653 cells added
      - k2_read_check_eco.rst
+   * - k2-rc-signoff7
+     - 8e13d91
+     - ``signoff run --release`` of ``misti_fec_eco`` on the build of k2-rc-signoff6 (working
+       tree, not a clean checkout): SIGNOFF PASS, 30 checks pass, record 19 of 19
+     - +20.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,880 cell area, 6,653 cells added
+     - k2_read_check_eco.rst

@@ -20,7 +20,7 @@ and M9 supply mesh drawn as outlines over the signal routing.
 | release | what it is | status |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not released: sign-off run `k2-rc-signoff6` (commit `e0873f1`, working tree, `--record`) gives **SIGNOFF PASS** for `misti_fec_eco`, 29 checks passing (rtl, gatesim, slack at setup +20.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, goals, power, drop 2.31%), with the own checks and views passing. No clean-checkout `make signoff` of both levels and no `--release` run yet (see Release 1.1 below) |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not released: sign-off run `k2-rc-signoff6` (commit `e0873f1`, working tree, `--record`) gives **SIGNOFF PASS** for `misti_fec_eco`, 29 checks passing (rtl, gatesim, slack at setup +20.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, goals, power, drop 2.31%), with the own checks and views passing; `signoff run --release` on the same build passes the release bars (run `k2-rc-signoff7`, commit `8e13d91`, 30 checks). No clean-checkout `make signoff` of both levels and no release run from a clean checkout yet (see Release 1.1 below) |
 
 Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
@@ -102,6 +102,7 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | full sign-off with `--record` | SIGNOFF FAIL: 28 checks pass, goals 6 of 6 among them; electrical fails on port_buffers: a patch cell on the port's own net of `apb_paddr[11]`; own checks and views pass | `k2-rc-signoff5`, `0e958aa` |
 | logic stage leaves port nets out of the patch's connections; rebuilt ECO | route in one attempt, zero markers; post-route setup +20.2 ps, hold +4.0 ps; 6,653 cells added, 824 removed, 277 resized, 0 moved; 2,239 nets of the 1.0 database with changed wires | `k2-rc-route9`, `e0873f1` |
 | full sign-off with `--record` | **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle 16.9%, partial load 37.2%, 9 scan chains) | `k2-rc-signoff6`, `e0873f1` |
+| `signoff run --release` on the same build (working tree) | **SIGNOFF PASS** with the release bars: 30 checks pass, record 19 of 19 against `runs/signoff.csv`; not a clean checkout | `k2-rc-signoff7`, `8e13d91` |
 
 ![Routed 1.1 ECO database](doc/images/k2_rc_route9_routed.png)
 
@@ -116,9 +117,10 @@ Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2
 
 Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
 
-- No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`.
-  `k2-rc-signoff6` ran in a working tree whose build was carried over; until both have run,
-  release 1.0 stays the release.
+- No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`
+  from a clean checkout. `k2-rc-signoff6` and `k2-rc-signoff7` (`--release`) ran in a working
+  tree whose build was carried over; until both have run from a clean checkout, release 1.0
+  stays the release.
 - Setup is met with +20.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
 - Sign-off's nets_rerouted figure is 9,010, new nets included (2,239 nets of the 1.0 database
   whose wires changed, by `eco/compare.py`); no goal is set on nets rerouted or cells resized.
