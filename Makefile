@@ -79,7 +79,7 @@ ci-flow: check-flow check-floorplan early
 # Landing checks of the sources: release 1.0 and the patched copy of release 1.1, side by side
 # with make -j 2
 .PHONY: test test-release-1.0 test-release-1.1
-test: test-release-1.0 test-release-1.1
+test: test-release-1.0 test-release-1.1 test-eco-scripts
 
 test-release-1.0:
 	$(SIGNOFF) run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage

@@ -55,6 +55,11 @@ $(ECO_RESULTS_1_1)/5_eco_logic.odb: eco/logic_patch.tcl $(ECO_RESULTS_1_1)/5_eco
 	ECO_LOGIC_PATCH=$(abspath $(ECO_RESULTS_1_1)/5_eco_logic.patch) $(ORFS) FLOW_VARIANT=read_check run \
 	  RUN_SCRIPT=eco/logic_patch.tcl RUN_LOG_NAME_STEM=5_eco_logic
 
+# The rectification helpers of netlist_diff on random functions (part of make test)
+.PHONY: test-eco-scripts
+test-eco-scripts:
+	$(PYTHON_EXE) eco/test_netlist_diff.py
+
 .PHONY: eco-logic eco-logic-check
 eco-logic: $(ECO_RESULTS_1_1)/5_eco_logic.odb
 

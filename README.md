@@ -156,7 +156,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage` on
 release 1.0 and, beside it, `signoff run signoff/misti_fec_eco.toml --only
-design,bench,mutants,coverage` on the patched copy of release 1.1 (`make eco-source`).
+design,bench,mutants,coverage` on the patched copy of release 1.1 (`make eco-source`), and
+`eco/test_netlist_diff.py` (`make test-eco-scripts`), which holds the rectification helpers of
+the logic patch to their definitions on random functions: each variable's truth table, covers
+between their bounds and irredundant, and mapped corrections equal to the 1.0 function combined
+with the cover. Its comparisons fail on a cover with a cube dropped and on a mapping with the
+wrong combining rows.
 
 `.ci/run` then runs the flow through global placement with its checks (`make ci-flow`): an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
