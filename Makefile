@@ -10,7 +10,10 @@ LOGS = $(WORK)/logs/asap7/misti_fec/base
 # The platform sets its own list, so the flow's is given here. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile runs one job at a time (-j1): some of its stages write files that no
+# rule names (2_1_floorplan.sdc beside 2_1_floorplan.odb), so under make -j it asks for them
+# before they exist. Each stage takes its threads from NUM_CORES.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
   DONT_USE_CELLS="$(DONT_USE)"
 
@@ -152,21 +155,26 @@ views:
 	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
 	  --def $(VIEWS_DEF) --stage $(VIEWS_STAGE)
 
-# Sign-off of both releases. With make -j 2 the ECO of release 1.1 is built while release 1.0 is
-# judged, and the two sign-offs then run side by side.
+# Sign-off of both releases. With make -j 2 the patched copy of release 1.1 is synthesised while
+# release 1.0 is built; once the 1.0 ECO is routed, the ECO of release 1.1 is built while release
+# 1.0 is judged, and the two sign-offs may overlap. Each level's stages of the flow run one after
+# another (the phony stage targets each call the flow's makefile, and two calls on one variant
+# must not run at once), so scan and eco-read-check are made in the recipes, after eco.
 # SIGNOFF_ARGS passes options to the sign-off runs, for example --record or -j 10.
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-1.0 signoff-1.1
 signoff: signoff-1.0 signoff-1.1
 
-signoff-1.0: eco scan
+signoff-1.0: eco
+	$(MAKE) --no-print-directory scan
 	$(SIGNOFF) run signoff/misti_fec.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) ir-report || status=1; \
 	exit $$status
 
-signoff-1.1: eco-read-check eco-source
+signoff-1.1: eco eco-synth eco-source
+	$(MAKE) --no-print-directory eco-read-check
 	$(SIGNOFF) run signoff/misti_fec_eco.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) views-eco || status=1; \
