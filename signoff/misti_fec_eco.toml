@@ -40,3 +40,18 @@ max = 1132
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Cells resized and nets rerouted, set before the clean-checkout run from the first two routed
+# databases of this patch (runs k2-rc-route5 and k2-rc-route6, commits 377ec1c and a2cd359):
+# 290 and 287 cells resized, and 10,051 nets rerouted in the sign-off of k2-rc-route6 (run
+# k2-rc-signoff2), the patch's new nets included. The resized cells are 1.0 cells given another
+# threshold voltage by the repair or the post-route stage; the rerouted nets are the patch's
+# own, the 1.0 nets that it joins and the neighbours that the router took up. An ECO that
+# changes more of the routed block than those databases did fails them.
+[[goal]]
+figure = "cells_resized"
+max = 290
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10051
