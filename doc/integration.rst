@@ -596,7 +596,7 @@ with open outputs:
 control (9 groups), the register file (9), the receive verdict logic (8) and the receive control
 (10). A change that uses a spare flop must join its clock to a leaf of the tree.
 
-.. figure:: images/k2_rc_route9_spares.png
+.. figure:: images/k2_signoff7_spares.png
 
    Spare cells (red) and the cells of the patch (blue) on the placed ECO of run
    ``k2-rc-route9`` (commit ``e0873f1``), over the block's cells (grey) and macros.

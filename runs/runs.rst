@@ -654,3 +654,16 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,880 cell area, 6,653 cells added
      - k2_read_check_eco.rst
+   * - k2-signoff7
+     - d3cfe0f
+     - clean-checkout ``make -j 2 signoff`` with ``--record``, both levels from an empty build
+       folder (256 minutes): SIGNOFF PASS for ``misti_fec`` (27 checks) and
+       ``misti_fec_eco`` (28 checks, goals 8 of 8); own checks and views of both pass; every
+       database the same as in k2-signoff6 and k2-rc-route9
+     - +20.2 (1.1); +14.3 (1.0)
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,880 cell area (1.1); 11,005 (1.0)
+     - k2_read_check_eco.rst

@@ -104,13 +104,13 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | full sign-off with `--record` | **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle 16.9%, partial load 37.2%, 9 scan chains) | `k2-rc-signoff6`, `e0873f1` |
 | `signoff run --release` on the same build (working tree) | **SIGNOFF PASS** with the release bars: 30 checks pass, record 19 of 19 against `runs/signoff.csv`; not a clean checkout | `k2-rc-signoff7`, `8e13d91` |
 
-![Routed 1.1 ECO database](doc/images/k2_rc_route9_routed.png)
+![Routed 1.1 ECO database](doc/images/k2_signoff7_eco_routed.png)
 
 The routed ECO database of run `k2-rc-signoff6` (route of `k2-rc-route9`, commit `e0873f1`;
 SIGNOFF PASS in the working tree, not released), M2 to M9
 drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
 
-![Spare cells and patch](doc/images/k2_rc_route9_spares.png)
+![Spare cells and patch](doc/images/k2_signoff7_spares.png)
 
 Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2-rc-route9`
 (commit `e0873f1`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
