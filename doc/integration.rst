@@ -16,6 +16,13 @@ clean-checkout ``make signoff`` of commit ``e64798f`` (run ``k2-signoff5``), reb
 with a new clock tree, supply grid and clock-slew repair, and is the database that the release
 hands over; where its figures differ they are named with it.
 
+Release 1.1 is the current release: the same block with a read check of every delivered flit
+and spare cells, added as a functional ECO on the release 1.0 database (level
+``misti_fec_eco``). The ECO moves no cell and keeps the outline, pins, supply grid and clock tree,
+so the sections on outline, pins, supply, clocks, budgets, BIST and scan hold for both releases.
+`Release 1.1`_ gives the new registers, the behaviour under a persistent fault, the spare cells
+and the figures that changed.
+
 Outline and pins
 ================
 
@@ -517,10 +524,11 @@ Release 1.1
 ===========
 
 Release 1.1 changes the receive verdict as a functional ECO on the routed release 1.0 database
-(Misti-FEC specification, Read check and Spare cells). Its database passes sign-off in the
-working tree (run ``k2-rc-signoff6``), but it is not released until a clean-checkout sign-off
-of both levels has run; release 1.0 stays the released block, and the figures in the other
-sections are those of 1.0.
+(Misti-FEC specification, Read check and Spare cells). It is signed off: a clean-checkout ``make
+-j 2 signoff`` of commit ``d3cfe0f`` (run ``k2-signoff7``) gave SIGNOFF PASS for both levels, and
+the ``--release`` runs on that build (run ``k2-release2``) passed the release bars. The views of
+release 1.1 are built from the ECO database by ``make views-eco`` into
+``build/views/read_check/``, under the same names and with the same checks as those of 1.0.
 
 A delivered flit is judged by the CRC of its corrected beats as read from the receive buffer,
 so a fault in a receive macro can no longer reach the fabric inside a flit marked good. The
@@ -601,14 +609,52 @@ control (9 groups), the register file (9), the receive verdict logic (8) and the
    Spare cells (red) and the cells of the patch (blue) on the placed ECO of run
    ``k2-rc-route9`` (commit ``e0873f1``), over the block's cells (grey) and macros.
 
+.. list-table:: Figures of release 1.1 that differ from 1.0 (run ``k2-signoff7``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - setup slack, slow corner, func and bist
+     - +20.2 ps
+     - +14.3 ps
+   * - port registers from their mean clock arrival
+     - within 30.1 ps
+     - within 32.0 ps
+   * - power at full load, cells and macros (macros from typical Liberty)
+     - 84.5 mW
+     - 80.5 mW
+   * - standard-cell power at idle, partial and full load
+     - 6.117, 13.495 and 36.262 mW (16.9% and 37.2%)
+     - 6.015, 13.061 and 35.576 mW (16.9% and 36.7%)
+   * - static drop VDD and VSS at full load
+     - 2.31% and 1.67%
+     - 2.16% and 1.67%
+   * - cells placed without fill; cell area
+     - 75,966; 11,880 um2
+     - 70,137; 11,005 um2
+   * - SLVT share; flops behind a clock gate
+     - 4.52%; 93.19%
+     - 3.77%; 93.87%
+   * - flops outside the scan chains
+     - 168 (the 164 new ones among them) and 76 spare flops
+     - 4
+
+Hold (+4.0 ps at the fast corner), clock-pin slew (43.1 ps at TT), receive latency (10 cycles)
+and throughput (8 cycles per flit) are the same in both releases.
+
 Known weaknesses
 ================
 
-- In release 1.0 a fault in a receive macro reaches the fabric as good data. The verdict of a
-  flit comes from its arrival CRC and error pattern, never from the beats read back from the
-  receive buffer, so a corrupted beat leaves ``fab_rx_bad`` low. Only memory BIST finds such a
-  fault, so the chip should run it at bring-up and whenever it can take the link down. Release
-  1.1 removes this weakness (see `Release 1.1`_) and is not released yet.
+- The read check of release 1.1 covers the receive buffer's read path up to the corrected-beat
+  register; a fault in the correction XOR, the corrected-beat register, the fabric output stage
+  or the output register still reaches the fabric unmarked. A fault in one stored word does not
+  stop delivery: each flit stored there is marked bad, counted and replayed (see `Release
+  1.1`_). A chip that integrates release 1.0 instead has no read check at all, and only memory
+  BIST finds a receive-macro fault there.
+- The 164 flops that release 1.1 adds are not in the scan chains, so scan tests can neither
+  load nor unload them.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
 - Hold inside the block and at its ports is met with +4.0 ps at the fast corner on the release
   build (run ``k2-signoff5``), and the flow's ECO keeps only 3 ps on its own extraction. Flat

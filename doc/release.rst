@@ -1,6 +1,11 @@
-=====================
-Misti-FEC release 1.0
-=====================
+==================
+Misti-FEC releases
+==================
+
+Two releases are signed off. Release 1.1 (the last section) is the current one: the receive-buffer
+read check and spare cells, built as a functional ECO on the routed release 1.0 database, with
+its own level ``misti_fec_eco``. The sections before it describe release 1.0, which release 1.1
+keeps except where its section says otherwise.
 
 Release 1.0 hands ``misti_fec`` to chip integration as a routed block with its views, the
 documents that specify it and the scripts that check it. Every file of the release is built
@@ -156,10 +161,11 @@ surviving mutants and one uncovered scan-only branch are argued, not tested.
 Release 1.1
 ===========
 
-Release 1.1 is not released yet. It is the receive-buffer read check and the spare cells, built
-as a functional ECO on the routed release 1.0 database, and release 1.0 stays the signed-off
-block until a clean-checkout ``make signoff`` of a release commit gives SIGNOFF PASS for both
-levels.
+Release 1.1 is signed off. It is the receive-buffer read check and the spare cells, built as a
+functional ECO on the routed release 1.0 database. Its figures come from a clean-checkout
+``make -j 2 signoff`` of commit ``d3cfe0f`` with an empty build folder (run ``k2-signoff7``),
+which rebuilt and signed off both levels, and from ``--release`` runs of both levels on that
+build (run ``k2-release2``).
 
 What changes and why
 --------------------
@@ -182,19 +188,94 @@ signed-off 1.0 database, places the new cells and the spares with every 1.0 cell
 the patch, routes it and runs ``signoff run signoff/misti_fec_eco.toml`` with the ECO's own
 checks and views.
 
-State
------
+Sign-off
+--------
 
-The last ECO database is that of run ``k2-rc-route9`` (commit ``e0873f1``): 6,653 cells added,
-824 swept, none moved, routed to zero router markers. Its logic patch keeps the 1.0 cones of 33
-changed APB inputs and corrects them with a few gates, which took the swept gates from 1,145 to
-824 against a goal of at most 1,132 (second attempt on that goal; the goal was not widened).
-Its sign-off in the working tree (run ``k2-rc-signoff6``, ``make signoff-1.1`` with
-``--record``) gives SIGNOFF PASS for ``misti_fec_eco``: 29 checks pass, among them rtl,
-gatesim, slack (setup +20.2 ps, hold +4.0 ps), electrical, DRC, LVS, equiv, frozen, goals,
-power (84.5 mW, an estimate) and drop (VDD 2.31%, VSS 1.67%), and the own checks and views
-pass. ``signoff run --release`` on the same build passes the release bars (run
-``k2-rc-signoff7``, commit ``8e13d91``: 30 checks, record 19 of 19). Release 1.1 is still not
-released: no clean-checkout ``make signoff`` of both levels and no release run from a clean
-checkout have been made, and the figures above come from a build carried over between runs. The records are ``runs/k2_read_check_tests.rst`` and
-``runs/k2_read_check_eco.rst``, and the README lists what is open.
+Run ``k2-signoff7``: ``make -j 2 signoff SIGNOFF_ARGS="--record -j 7"`` on a clean clone of
+``d3cfe0f`` with an empty build folder, 256 minutes. It built every 1.0 stage, the 1.0 ECO, the
+1.1 logic patch, placement with spares, repair, route and post-route stage, ran both sign-offs
+with ``--record`` and the own checks, views and drop maps of both databases. Both gave SIGNOFF
+PASS: ``misti_fec`` with 27 checks passing, ``misti_fec_eco`` with 28 (goals 8 of 8), and the
+own checks and view checks of both passed. The figures written to ``runs/signoff.csv`` were
+those already committed, so the file did not change. Every database of the run has the same MD5
+sum as the working-tree builds (``k2-signoff6`` for 1.0, ``k2-rc-route9`` for 1.1).
+
+Run ``k2-release2``: in the same clone, with nothing rebuilt, ``make signoff-1.0`` and ``make
+signoff-1.1`` with ``SIGNOFF_ARGS="--release -j 7"``. Both gave SIGNOFF PASS with the release bars:
+``misti_fec`` with 28 checks passing (record 19 of 19) and ``misti_fec_eco`` with 29 (record 19
+of 19, goals 8 of 8), and the own checks, the 21 view checks and the drop maps passed again for
+both; both targets exited 0. ``lock`` is not applicable in the clone, which has no locked limits
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``misti_fec_eco``
+     - limit or goal
+   * - commit
+     - ``d3cfe0f``
+     -
+   * - sign-off verdict
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS
+   * - setup slack, slow corner
+     - +20.2 ps (func and bist), +4,558 ps (shift)
+     - +10 ps in func and bist (release 1.0: +14.3 ps)
+   * - hold slack, fast corner, 8 ps uncertainty
+     - +4.0 ps
+     - positive
+   * - clock pins at TT; port registers from the mean arrival
+     - 43.1 ps; 30.1 ps
+     - 60 ps; 50 ps
+   * - static drop VDD and VSS
+     - 2.31% and 1.67%
+     - 2.4%
+   * - power at full load (cells and macros)
+     - 84.5 mW, of which 45.7 mW macros (typical-corner Liberty, an estimate)
+     -
+   * - idle and partial load against full load
+     - 16.9% and 37.2%
+     - 18% and 45%
+   * - clock gating; SLVT share
+     - 93.19%; 4.52%
+     - at least 90%; at most 32%
+   * - receive latency; cycles per flit with two errors per codeword
+     - 10; 8.00
+     - 11; 8
+   * - coverage; mutants
+     - 100% of lines, 99.84% of branches; 28 of 30 and 20 of 20
+     - at least 1.0's (100%, 99.8%)
+   * - cells added, removed, resized, moved; nets rerouted
+     - 6,653, 824, 277, 0; 9,010
+     - at most 6,911, 1,132, 290, 0; 10,051
+   * - spare cells
+     - 684 in 76 groups, with 76 tie cells
+     - about 1% of the cells
+   * - DRC and LVS; view checks
+     - clean; all 21 pass
+     - clean; all pass
+   * - open items in ``signoff/pending``
+     - none
+     - none
+
+What stays open
+---------------
+
+- The check does not cover the correction XOR, the corrected-beat register, the fabric output
+  stage or the output register (specification, Read check).
+- A fault in one stored word does not stop delivery, as the plan expected: each flit that meets
+  the word is marked bad, counted and replayed, and delivery goes on.
+- The 164 new flops are not in the scan chains.
+- ``files.synth`` of ``misti_fec_eco`` is the 1.0 netlist with the logic patch, not the
+  resynthesis of the patched RTL, since equiv cannot decide the XOR trees that the resynthesis
+  regroups; the flow's own check proves every register, macro and port input of the patched
+  netlist equal to the resynthesis.
+- The RTL check's proof of the 718 record-term compare points (``eval_crc_term``) is undecided
+  and rests on 64 random runs of 20,000 cycles.
+- The goals on cells resized and nets rerouted come from earlier routes of the same patch.
+- What release 1.0 left open stays open (above), except its weakness on receive-buffer faults.
+
+The records are ``runs/k2_read_check_tests.rst`` and ``runs/k2_read_check_eco.rst``, and the
+README lists every open item.

@@ -667,3 +667,15 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,880 cell area (1.1); 11,005 (1.0)
      - k2_read_check_eco.rst
+   * - k2-release2
+     - d3cfe0f
+     - ``make signoff-1.0`` and ``make signoff-1.1`` with ``--release`` on the build of
+       k2-signoff7 (clean clone, nothing rebuilt): SIGNOFF PASS for ``misti_fec`` (28 checks)
+       and ``misti_fec_eco`` (29 checks), record 19 of 19 each; own checks and views pass
+     - +20.2 (1.1); +14.3 (1.0)
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,880 cell area (1.1); 11,005 (1.0)
+     - k2_read_check_eco.rst

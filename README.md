@@ -7,22 +7,62 @@ two symbols per codeword on the receive side in a fixed 10-cycle pipeline, and r
 bad flits by go-back-N replay. It is implemented as one flat block, `misti_fec`, in the ASAP7
 kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
-![Routed misti_fec](doc/images/misti_fec_routed.png)
+Release 1.1 adds a read check of every delivered flit and spare cells for later metal-only
+changes, as a functional ECO on the routed 1.0 database (level `misti_fec_eco`).
 
-Routed block after the ECO, run `k2-signoff5` (clean-checkout `make signoff` of commit `e64798f`),
-M2 to M9 drawn from its GDS by
-`scripts/routed_image.py` (`make image-routed`): replay macros in the north-west and receive
-macros in the north-east (the dark areas, since the macro models have no layout), with the M8
-and M9 supply mesh drawn as outlines over the signal routing.
+![Routed misti_fec_eco](doc/images/k2_signoff7_eco_routed.png)
 
-**Status: release 1.0 is signed off and is the release. Release 1.1 gives SIGNOFF PASS in the working tree (run `k2-rc-signoff6`), but its clean-checkout sign-off and release run have not been made, so it is not released.**
+The routed release 1.1 database of run `k2-signoff7` (clean-checkout `make -j 2 signoff` of
+commit `d3cfe0f`), M2 to M9 drawn from its GDS by `scripts/routed_image.py` (`make
+eco-image`): replay macros in the north-west and receive macros in the north-east (the dark
+areas, since the macro models have no layout), with the M8 and M9 supply mesh drawn as outlines
+over the signal routing.
 
-| release | what it is | status |
+**Status: release 1.1 is signed off and is the release.** A clean-checkout `make -j 2 signoff` of commit `d3cfe0f` with an empty build folder (run `k2-signoff7`) gave SIGNOFF PASS for `misti_fec` and `misti_fec_eco`, with every own check and view check of both passing, and `--release` runs of both levels on that build (run `k2-release2`) passed the release bars. Level `misti_fec` is release 1.0, rebuilt and signed off again in the same run.
+
+| release | what it is | signed off by |
 |---|---|---|
-| 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern | signed off: `k2-signoff5` and `k2-release1` (below); rebuilt from an empty build folder and signed off again with the same figures in `k2-signoff6` (commit `70f2085`) |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | not released: sign-off run `k2-rc-signoff6` (commit `e0873f1`, working tree, `--record`) gives **SIGNOFF PASS** for `misti_fec_eco`, 29 checks passing (rtl, gatesim, slack at setup +20.2 ps and hold +4.0 ps, electrical, DRC, LVS, equiv, frozen, goals, power, drop 2.31%), with the own checks and views passing; `signoff run --release` on the same build passes the release bars (run `k2-rc-signoff7`, commit `8e13d91`, 30 checks). No clean-checkout `make signoff` of both levels and no release run from a clean checkout yet (see Release 1.1 below) |
+| 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern (level `misti_fec`) | clean-checkout `make signoff` of `e64798f` (run `k2-signoff5`) and the release run at `4c41cc2` (run `k2-release1`): SIGNOFF PASS with the release bars |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | clean-checkout `make -j 2 signoff` of `d3cfe0f` with `--record` (run `k2-signoff7`) and `make signoff-1.0` and `make signoff-1.1` with `--release` on that build (run `k2-release2`): SIGNOFF PASS with the release bars for both levels |
 
-Release 1.0: a clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
+## Targets of release 1.1
+
+Both levels are from run `k2-signoff7` (commit `d3cfe0f`, clean checkout, empty build folder);
+the 1.0 figures equal those of its release runs `k2-signoff5` and `k2-release1`, and the 1.1 figures those of the working-tree run `k2-rc-signoff6`, since every database came out the same. The power ratios, SLVT share, gating, SRAM enables, scan and four-state rows are the project's own checks (`make own-checks`, `make own-checks-eco`) in the same run.
+
+| target | limit | 1.1 (`misti_fec_eco`) | 1.0 (`misti_fec`) |
+|---|---|---|---|
+| link clock | 1.0 GHz at SS in all modes, slow and fast corners; release 1.1 keeps setup at least +10 ps at SS in func and bist and hold positive at FF | setup +20.2 ps (SS, func and bist), hold +4.0 ps (FF), with 30 ps setup and 8 ps hold uncertainty and 5% OCV | setup +14.3 ps, hold +4.0 ps |
+| slew and capacitance | Liberty limits | met at every corner | met at every corner |
+| clock-pin slew | at most 60 ps at TT | 43.1 ps | 43.1 ps |
+| port registers | within 50 ps of the mean arrival | 30.1 ps | 32.0 ps |
+| receive latency | at most 11 cycles | 10 cycles | 10 cycles |
+| throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | 8.00 cycles per flit |
+| bench | every run passes on RTL and both netlists; coverage at least 1.0's | 12 runs (16 items) pass, the read-check runs among them; 100% of lines, 99.84% of branches; mutants 28 of 30 and 20 of 20 | 12 runs pass; 100% of lines, 99.84% of branches; mutants 27 of 30 and 19 of 20 |
+| equivalence | final netlist equal to the synthesis netlist and to the RTL | equiv and rtl pass (rtl: 718 record-term points on random runs) | equiv and rtl pass |
+| cells | ceiling 120,000 | 69,330 in the patched netlist, 75,966 placed without fill | 64,408 synthesized, 70,137 placed without fill |
+| die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 (kept) | 219.56 x 158.22 um, 34,739 um2 |
+| ECO changes | goals of the ECO: cells added at most 6,911, removed at most 1,132, resized at most 290, moved 0, nets rerouted at most 10,051; pins, outline and 1.0 clock tree kept | 6,653 added, 824 removed (the swept gates), 277 resized, 0 moved, 9,010 nets rerouted (new nets included); frozen 7 of 7 | n/a |
+| spare cells | about 1% of the cells, inputs tied | 684 spares in 76 groups with 76 tie cells | none |
+| SLVT share | at most 32% of instances | 4.52% | 3.77% |
+| clock gating | at least 90% of flops | 93.19% | 93.87% |
+| idle power | at most 18% of full load | 16.9% (6.117 of 36.262 mW standard-cell power) | 16.9% (6.015 of 35.576 mW) |
+| partial-load power | at most 45% of full load | 37.2% (13.495 of 36.262 mW) | 36.7% (13.061 of 35.576 mW) |
+| SRAM enables | none at idle; at partial load only when writing or replaying | pass | pass |
+| static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.31%, VSS 1.67% at 84.5 mW | VDD 2.16%, VSS 1.67% at 80.5 mW |
+| scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss; the 164 new flops are outside the chains | 9 chains, 9,181 flops, 2,332 cycles without a miss |
+| four-state reset | no control output unknown after reset | pass | pass |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean | DRC clean, LVS clean |
+| hand-off views | each checked against its database or constraints | 21 of 21 checks pass | 21 of 21 checks pass |
+
+**RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
+registers and the per-lane control copies (commits `d9489d5` and `1a2510b`) are such changes,
+for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
+
+## Release 1.0
+
+A clean-checkout `make signoff` of commit `e64798f` (run `k2-signoff5`:
 every stage to GDS, the ECO, `signoff run --record`, the own checks and the views, on an empty
 `build/` folder) passed every item of every check; its verdict was SIGNOFF FAIL only because
 `signoff/pending` still held the clock-slew row of `k2-signoff4`, under which nothing failed
@@ -32,14 +72,14 @@ clean clone (run `k2-release1`; no flow input had changed, so make rebuilt nothi
 **SIGNOFF PASS** with the release bars: 28 checks pass, and lock, frozen, antenna, rebuilt,
 levels and faults are not applicable (lock, which needs the locked limits beside the clone,
 passes in the working tree). The own checks and the views passed again in that run. The
-figures below are those of `k2-signoff5`; `k2-release1` read the same build.
+figures of this section are those of `k2-signoff5`; `k2-release1` read the same build, and
+`k2-signoff7` rebuilt it with the same figures.
 
-**RTL freeze** at commit `f02dcc3` (RTL, testbench and `design.json`). A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
-registers and the per-lane control copies (commits `d9489d5` and `1a2510b`) are such changes,
-for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
+![Routed misti_fec](doc/images/misti_fec_routed.png)
 
-## Targets
+The routed release 1.0 block after its ECO, run `k2-signoff5` (clean-checkout `make signoff`
+of commit `e64798f`), M2 to M9 drawn from its GDS by `scripts/routed_image.py` (`make
+image-routed`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -103,27 +143,23 @@ for later metal-only changes go in with it (specification, "Spare cells").
 | logic stage leaves port nets out of the patch's connections; rebuilt ECO | route in one attempt, zero markers; post-route setup +20.2 ps, hold +4.0 ps; 6,653 cells added, 824 removed, 277 resized, 0 moved; 2,239 nets of the 1.0 database with changed wires | `k2-rc-route9`, `e0873f1` |
 | full sign-off with `--record` | **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle 16.9%, partial load 37.2%, 9 scan chains) | `k2-rc-signoff6`, `e0873f1` |
 | `signoff run --release` on the same build (working tree) | **SIGNOFF PASS** with the release bars: 30 checks pass, record 19 of 19 against `runs/signoff.csv`; not a clean checkout | `k2-rc-signoff7`, `8e13d91` |
-
-![Routed 1.1 ECO database](doc/images/k2_signoff7_eco_routed.png)
-
-The routed ECO database of run `k2-rc-signoff6` (route of `k2-rc-route9`, commit `e0873f1`;
-SIGNOFF PASS in the working tree, not released), M2 to M9
-drawn from its GDS by `scripts/routed_image.py` (`make eco-image`).
+| clean-checkout `make -j 2 signoff` of both levels with `--record`, from an empty build folder (256 minutes) | **SIGNOFF PASS** for `misti_fec` (27 checks) and `misti_fec_eco` (28 checks, goals 8 of 8: cells added 6,653, removed 824, resized 277, moved 0, nets rerouted 9,010); own checks, views and drop maps of both pass; every database the same as in `k2-signoff6` and `k2-rc-route9` | `k2-signoff7`, `d3cfe0f` |
+| `make signoff-1.0` and `make signoff-1.1` with `--release` on that build | **SIGNOFF PASS** with the release bars for both levels: `misti_fec` 28 checks (record 19 of 19), `misti_fec_eco` 29 checks (record 19 of 19, goals 8 of 8); the six own checks, the 21 view checks and the drop maps pass again for both; both targets exit 0 | `k2-release2`, `d3cfe0f` |
 
 ![Spare cells and patch](doc/images/k2_signoff7_spares.png)
 
-Spare cells (red) and the cells of the patch (blue) on the placed ECO of run `k2-rc-route9`
-(commit `e0873f1`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
+Spare cells (red) and the cells of the patch (blue) on the placed ECO database of run
+`k2-signoff7` (commit `d3cfe0f`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
 
-Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What is open for 1.1:
+Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What stays open or
+weak in 1.1:
 
-- No clean-checkout `make signoff` of both levels, and no `--release` run of `misti_fec_eco`
-  from a clean checkout. `k2-rc-signoff6` and `k2-rc-signoff7` (`--release`) ran in a working
-  tree whose build was carried over; until both have run from a clean checkout, release 1.0
-  stays the release.
 - Setup is met with +20.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
 - Sign-off's nets_rerouted figure is 9,010, new nets included (2,239 nets of the 1.0 database
-  whose wires changed, by `eco/compare.py`); no goal is set on nets rerouted or cells resized.
+  whose wires changed, by `eco/compare.py` in `k2-rc-route9`), against a goal of at most
+  10,051; cells resized 277 against at most 290. Both goals were set from earlier routes of
+  the same patch (`k2-rc-route5` and `k2-rc-route6`), before the clean-checkout run, and not
+  from a separate estimate of what the patch needs.
 - `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
   the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
 - The logic patch copies more than the RTL change needs (5,761 cells for a read tree of about
@@ -135,7 +171,7 @@ Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What i
   is marked bad, counted and replayed, and delivery goes on (runs/k2_read_check_tests.rst).
 - The ECO's 164 new flops are not in the scan chains.
 - The RTL check's proof of the record-term registers (`eval_crc_term`) is undecided and rests on
-  sign-off's random runs (718 of 30,271 compare points, 20,000 cycles, in `k2-rc-signoff6`).
+  sign-off's random runs (718 of 30,271 compare points, 64 runs of 20,000 cycles, in `k2-signoff7`).
 - Rectification is tried only on register inputs whose cones read at most 22 registers and
   ports, and never on output ports or the inputs that the residue trees' substitution repairs;
   the rest are copies of the resynthesis.
@@ -205,7 +241,9 @@ supply fails it, then `signoff run --early` on the placed database, and
 
 ## Open items
 
-Release 1.0 is signed off, with nothing in `signoff/pending`. What stays open or weak in 1.0:
+Both releases are signed off, with nothing in `signoff/pending`. What stays open or weak in
+1.0, and in 1.1 where it keeps the 1.0 logic (the items of 1.1 alone are listed under Release
+1.1):
 
 - Hold at the fast corner is met with +4.0 ps in func and shift. The flow aims at 10 ps on its
   own estimate, and its ECO repairs to 3 ps on its own extraction, which differs from
@@ -234,7 +272,7 @@ Release 1.0 is signed off, with nothing in `signoff/pending`. What stays open or
   its pin, and on the final database every arc agrees with the block's timing to 2 ps.
 - In release 1.0 a fault in a receive-buffer macro reaches the fabric as good data, because the
   verdict uses the arrival CRC and the error pattern, never the buffer read; only memory BIST
-  finds it. Release 1.1 fixes it and is not signed off yet.
+  finds it. Release 1.1 fixes it (see Release 1.1 above for what stays open there).
 - After a reset of both domains the link tag restarts at zero, which the specification states as
   an assumption.
 - The block is one flat level, so flat timing across a hierarchy does not apply.
