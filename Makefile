@@ -79,15 +79,15 @@ early: place
 
 ci-flow: check-flow check-floorplan early
 
-# Landing checks of the sources: release 1.0 and the patched copy of release 1.1, side by side
+# Landing checks of the sources: release 1.0 and the patched copy of release 1.2, side by side
 # with make -j 2
-.PHONY: test test-release-1.0 test-release-1.1
-test: test-release-1.0 test-release-1.1 test-eco-scripts
+.PHONY: test test-release-1.0 test-release-1.2
+test: test-release-1.0 test-release-1.2 test-eco-scripts
 
 test-release-1.0:
 	$(SIGNOFF) run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage
 
-test-release-1.1: eco-source
+test-release-1.2: eco-source
 	$(SIGNOFF) run signoff/misti_fec_eco.toml --only design,bench,mutants,coverage
 
 image: place
@@ -101,7 +101,7 @@ image-routed: eco
 # Own checks of the targets that signoff does not measure
 include mk/own_checks.mk
 
-# Release 1.1
+# Releases 1.1 and 1.2, ECOs on the 1.0 database
 include mk/eco.mk
 include mk/own_checks_eco.mk
 
@@ -155,15 +155,15 @@ views:
 	scripts/check_views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
 	  --def $(VIEWS_DEF) --stage $(VIEWS_STAGE)
 
-# Sign-off of both releases. With make -j 2 the patched copy of release 1.1 is synthesised while
-# release 1.0 is built; once the 1.0 ECO is routed, the ECO of release 1.1 is built while release
+# Sign-off of both levels. With make -j 2 the patched copy of release 1.2 is synthesised while
+# release 1.0 is built; once the 1.0 ECO is routed, the ECO of release 1.2 is built while release
 # 1.0 is judged, and the two sign-offs may overlap. Each level's stages of the flow run one after
 # another (the phony stage targets each call the flow's makefile, and two calls on one variant
 # must not run at once), so scan and eco-read-check are made in the recipes, after eco.
 # SIGNOFF_ARGS passes options to the sign-off runs, for example --record or -j 10.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.2
+signoff: signoff-1.0 signoff-1.2
 
 signoff-1.0: eco
 	$(MAKE) --no-print-directory scan
@@ -173,7 +173,7 @@ signoff-1.0: eco
 	$(MAKE) ir-report || status=1; \
 	exit $$status
 
-signoff-1.1: eco eco-synth eco-source
+signoff-1.2: eco eco-synth eco-source
 	$(MAKE) --no-print-directory eco-read-check
 	$(SIGNOFF) run signoff/misti_fec_eco.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks-eco || status=1; \

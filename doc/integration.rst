@@ -327,7 +327,7 @@ The registers that the chip's software needs for bring-up and test are:
    * - 0x000
      - ID
      - RO
-     - reads 32'h4D46_0100
+     - reads 32'h4D46_0100 in release 1.0, 32'h4D46_0101 in 1.1 and 32'h4D46_0102 in 1.2
    * - 0x004
      - CTRL
      - RW

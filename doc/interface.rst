@@ -302,7 +302,7 @@ Receive-buffer faults
 ---------------------
 
 A transient fault, such as one stored bit flipped once, costs one replay. The flit is marked
-bad, its number is requested again, and the replayed copy is written to the buffer afresh and
+bad, its number is requested once, and the replayed copy is written to the buffer afresh and
 delivered good.
 
 A persistent fault that reaches every word of a receive macro, such as a stuck bit column,
@@ -313,8 +313,9 @@ The link then behaves as follows:
   leaves inside a flit marked good. A flit whose stored bits happen to agree with the fault
   passes and is delivered good.
 - ``expected`` does not advance, so the acknowledge sent to the partner stays where it is.
-- one replay request goes out for the episode. Further retries come only from the partner's
-  replay timer, and each retry fails again and is counted again.
+- the first failure asks for replay, and each retry asks again once it has arrived and failed,
+  so the partner replays about once a round trip and its replay timer does not take part. Each
+  retry fails again and is counted again.
 - the link stays in RUN and the transmit direction keeps running, because clean headers are
   still taken. With traffic waiting, the partner's transmit window fills and its fabric
   transmit stops.
@@ -322,12 +323,13 @@ The link then behaves as follows:
 A persistent fault confined to one word, or to a few, fails only the flits with a beat stored
 there. A flit takes the lowest free receive buffer slot when its beat 0 arrives and holds it at
 least until its forwarding decision, 13 cycles later (14 with two solvers), so two consecutive
-flits never share a slot. On a busy link the replay of a failed flit often lands in another slot
-and is delivered good, which closes the episode, and the next failure sends a new replay
-request. Delivery then goes on more slowly, with a replay for each failure, and it stops only
-while the retries keep landing in the faulty slot. Which of the two happens depends on the
-traffic and is not specified. In both cases every delivered flit that reads the faulty word
-leaves with ``fab_rx_bad`` high and is counted.
+flits never share a slot. A flit that is not forwarded frees its slot at its decision if it is
+clean, and otherwise when its record has been evaluated, in arrival order. On a busy link the
+replay of a failed flit often lands in another slot and is delivered good, and the next failure
+sends its own replay request. Delivery then goes on more slowly,
+with a replay for each failure, and it stops only while the retries keep landing in the faulty
+slot. Which of the two happens depends on the traffic and is not specified. In both cases every
+delivered flit that reads the faulty word leaves with ``fab_rx_bad`` high and is counted.
 
 Software sees ``LINK_STATUS.buffer_fault`` and ``CNT_BUFFER_FAULTS`` rise (or ``CNT_CRC_FAIL``
 under channel errors), clears ``CTRL.link_enable``, runs memory BIST, which reports the failing
@@ -356,7 +358,8 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - ID
      - APB
      - RO
-     - 32'h4D46_0101 (release 1.1, release 1.0 reads 32'h4D46_0100)
+     - 32'h4D46_0102 (release 1.2; release 1.1 reads 32'h4D46_0101 and release 1.0
+       32'h4D46_0100)
    * - 0x004
      - CTRL
      - link
@@ -366,7 +369,8 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - REPLAY_TIMEOUT
      - link
      - RW
-     - [15:0] cycles (2048), 0 disables the timer. Applies from the next timer restart.
+     - [15:0] cycles (2048), 0 disables the timer and is meant for tests (specification,
+       "Acknowledges and replay"). Applies from the next timer restart.
    * - 0x00C
      - LINK_STATUS
      - link
@@ -401,7 +405,8 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - CNT_CORRECTED
      - link
      - RO
-     - codewords corrected (1 or 2 symbols)
+     - codewords corrected (1 or 2 symbols), also in a flit that another codeword makes
+       uncorrectable
    * - 0x02C
      - CNT_UNCORRECTABLE
      - link
@@ -418,7 +423,8 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - CNT_REPLAYS
      - link
      - RO
-     - replays started on request
+     - requests taken that start or restart a replay. A request whose acknowledge equals the
+       next sequence number to be sent starts none and is not counted.
    * - 0x038
      - CNT_TIMEOUTS
      - link
@@ -428,7 +434,8 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - CNT_DROPPED
      - link
      - RO
-     - flits dropped for lack of a receive slot
+     - flits dropped for lack of a receive slot, except clean null, init and stale flits with a
+       good arrival CRC
    * - 0x040
      - CNT_LINK_RESTARTS
      - link
@@ -438,7 +445,9 @@ the handshake. An unmapped address, or a write to a read-only register, complete
      - CNT_DUPLICATES
      - link
      - RO
-     - duplicate payload flits dropped
+     - duplicate payload flits dropped whose own verdict is good. A clean duplicate that finds
+       no slot counts here and in ``CNT_DROPPED``, and one with errors counts only in
+       ``CNT_DROPPED``.
    * - 0x048
      - CNT_BUFFER_FAULTS
      - link
@@ -450,11 +459,11 @@ unused bits of RW registers are ignored.
 
 A BIST request is refused (BIST_STATUS.refused set to 1, no run) unless ``link_enable`` is 0,
 the link state is DOWN, nothing is outstanding and the receive buffer is empty. An accepted
-request clears refused, sets busy, clears the per-macro fail bits and clears
-LINK_STATUS.buffer_fault. A refused request leaves LINK_STATUS.buffer_fault as it is. A request while busy is
-ignored and leaves every status bit as it is. When the run ends, busy falls, done and pass are
-set from the result, and the macros hold junk. The link initializes again when it is next
-enabled.
+request clears refused and pass, sets busy, clears the per-macro fail bits and clears
+LINK_STATUS.buffer_fault. A refused request leaves LINK_STATUS.buffer_fault as it is. A request
+while busy is ignored and leaves every status bit as it is. When the run ends, busy falls, done
+and pass are set from the result, and the macros hold junk. The link initializes again when it
+is next enabled.
 
 Memory BIST runs March C- with a final read, up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0), with all-zero and all-one words, on all 12 macros in parallel at
@@ -618,8 +627,13 @@ Transfers at the link ports
        Further flits wait in the receive buffer.
    * - ``fab_rx_ready`` low for long
      - flits wait in the 8-slot receive buffer. A flit that arrives with no free slot is dropped
-       (``CNT_DROPPED``) and replayed by the partner later. A clean dropped flit still gives its
-       acknowledge and replay request.
+       and replayed by the partner later. A dropped flit is not decoded further. It counts in
+       ``CNT_DROPPED`` (with the exceptions given under `Registers`_), and also in
+       ``CNT_CRC_FAIL`` when its syndromes are zero and its arrival CRC fails. A clean dropped
+       flit still gives its acknowledge and replay request. A clean dropped flit that would ask
+       for replay (a payload flit that is not a duplicate, or a flit whose arrival CRC failed)
+       asks only while no replay episode is open, so dropped flits ask at most once between two
+       commits.
    * - ``phy_rx_start`` inside a flit
      - the incomplete flit is abandoned and the new start begins a flit
    * - ``fab_tx_valid`` low in the grant cycle

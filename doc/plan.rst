@@ -98,9 +98,9 @@ num2 = S2 S4 + S3^2, a nonzero det means two errors, with Lambda1 = num1/det and
 num2/det, and 1/Lambda1 = det/num1, so no inverse waits on another. The magnitude at locator X is
 A + B/X with A = S1/Lambda1 and B = S2/Lambda1 + S1. A zero det with S1 and S2 nonzero and num1
 zero means one error at X = S2/S1, with A = S1^2/S2 and B = 0. The root search must find exactly
-as many positions in 0 to 63 as the degree of Lambda. Any other syndrome set, or num1 = 0 with two
-errors, is uncorrectable. A flit is bad when a codeword is uncorrectable or the CRC of the
-corrected bytes 0 to 231 differs from the corrected CRC field.
+as many positions in 0 to 63 as the degree of Lambda. Any other syndrome set, or num1 = 0 or
+num2 = 0 with two errors, is uncorrectable. A flit is bad when a codeword is uncorrectable or the
+CRC of the corrected bytes 0 to 231 differs from the corrected CRC field.
 
 Transmit pipeline
 =================
@@ -374,8 +374,8 @@ committed number, so no flit is acknowledged before its read verdict is good. A 
 is not forwarded gets no record and is never read, so the tree stands still at idle.
 
 A read-check failure is a bad verdict like a CRC failure. The flit leaves with ``fab_rx_bad``
-on beat 6, ``expected_spec`` rolls back, every flit forwarded since is marked bad, and a replay
-request is sent once for the episode. The failure is counted once, by what the flit needed:
+on beat 6, ``expected_spec`` rolls back, every flit forwarded since is marked bad, and the flit asks
+for replay. The failure is counted once, by what the flit needed:
 
 - a clean flit (all syndromes zero, arrival CRC good, nothing corrected) is a receive-buffer
   fault for certain. It counts in ``CNT_BUFFER_FAULTS`` and sets the sticky status bit
@@ -393,8 +393,8 @@ replayed copy is written afresh. A persistent fault that reaches every word of a
 a stuck bit column, fails nearly every flit, because every flit passes through all four receive
 macros. A flit passes only when its stored bits already agree with the fault, which for one
 stuck bit over seven beats of random data is a chance of 1 in 128. Delivery then stops. No
-corrupted beat leaves inside a flit marked good, the one replay request of the episode is spent
-on the first failure, and further retries come only from the partner's replay timer. The
+corrupted beat leaves inside a flit marked good. Each retry arrives, fails and asks again, so
+the partner replays about once a round trip until software disables the link. The
 transmit direction keeps running, since clean headers are still taken. Software sees the status
 bit and the counter, disables the link, runs memory BIST, which reports the failing macro, and
 enables the link again.
@@ -403,8 +403,7 @@ A persistent fault confined to one word, or to a few, fails only the flits with 
 there. A flit takes the lowest free slot at its beat 0 and holds it at least until its
 forwarding decision, 13 cycles later (14 with two solvers), so two consecutive flits never
 share a slot. On a busy link the replay of a failed flit therefore often lands in another slot
-and passes, a commit closes the episode, and the next failure opens a new one with its own
-request. Delivery then goes on more slowly, with a replay for each failure. It stops only while
+and passes, and the next failure asks for its own replay. Delivery then goes on more slowly, with a replay for each failure. It stops only while
 the retries keep landing in the faulty slot. In both cases every flit that reads the faulty word
 is marked bad and counted.
 
@@ -440,8 +439,9 @@ The link state machine has four states. Only flits whose verdict is good are tak
    * - INIT_RESP
      - init responses, no payload
      - an init response whose partner tag equals our tag takes its sender tag and goes to RUN. An
-       ordinary flit whose tags match goes to RUN and is then processed as in RUN. An init
-       request only takes its sender tag as partner tag, because our numbering is still fresh.
+       ordinary flit whose tags match goes to RUN and is then processed as in RUN. A payload
+       flit whose tags match is forwarded as in RUN, before its verdict. An init request only
+       takes its sender tag as partner tag, because our numbering is still fresh.
    * - RUN
      - null, payload and replayed flits
      - an init request restarts the numbering with a new tag, takes its sender tag, counts
@@ -451,8 +451,11 @@ The link state machine has four states. Only flits whose verdict is good are tak
        flit whose tags match is processed.
 
 A restart of the numbering sets the next sequence number, the acknowledged number and both
-expected numbers to 0, empties the replay buffer and the receive buffer, and closes any replay
-episode. Leaving DOWN (enable seen) restarts with a new tag and goes to INIT_REQ.
+expected numbers to 0, empties the replay buffer, and closes any replay episode. On the receive
+side it drops, uncounted, every flit whose forwarding decision is still to come and every record
+that waits for the read engine, including a flit whose beat 0 came before the restart. The
+record being read finishes, and its corrections and failures are counted. Leaving DOWN (enable
+seen) restarts with a new tag and goes to INIT_REQ.
 
 Initialization and link tags
 ----------------------------
@@ -485,7 +488,8 @@ Acknowledges and replay
 -----------------------
 
 The transmitter keeps ``next_seq`` and ``acked``. The outstanding count is ``next_seq - acked``
-(mod 256), at most 64. At each slot decision a pending or running replay wins. Otherwise, in RUN
+(mod 256), at most 64. A new flit counts in ``next_seq`` and in the outstanding count from edge 2
+of its slot. At each slot decision a pending or running replay wins. Otherwise, in RUN
 with room in the window, the slot is offered to the fabric, and it carries a new payload flit if
 ``fab_tx_valid`` is high in the grant cycle and a null flit if not. INIT_REQ and INIT_RESP send
 init flits.
@@ -496,28 +500,59 @@ count, and then ``acked`` becomes ``a``. A replay never resends an acknowledged 
 is outstanding. A replay request (flag set) is taken after its acknowledge and replays from ``a``
 when ``a`` differs from ``next_seq``. A request while a replay runs restarts the replay from ``a``
 at the next slot decision. The replay timer counts ``REPLAY_TIMEOUT`` cycles while flits are
-outstanding, restarts when a replay starts and whenever ``acked`` advances, and on expiry replays
-from ``acked`` and counts ``CNT_TIMEOUTS``. A value of 0 disables it. The timeout must exceed the
-round trip of a flit and its acknowledge.
+outstanding, restarts when a replay becomes due (by request or expiry) and whenever ``acked``
+advances, and on expiry replays from ``acked`` and counts ``CNT_TIMEOUTS``. An acknowledge that
+advances ``acked`` in the cycle of an expiry restarts it, and no replay starts. A value of 0
+disables it and is meant for tests. Without the timer a loss is recovered only by a later flit
+that asks for replay, so a request lost on the wire, a replayed flit lost again, or a flit
+dropped while an episode is open can stay lost when no later flit asks. The timeout must exceed
+the round trip of a flit and its acknowledge.
 
 Every header carries the committed expected number as acknowledge. The replay request flag is
-sent in exactly one flit when the receive side has a request pending, and then cleared.
+sent in exactly one flit when the receive side has a request pending, and then cleared. The
+transmit side reports the flag sent one cycle after the header load that took it, so a request
+set in the cycle of that load stays pending for a later flit.
 
 Receive side, speculation and commit
 ------------------------------------
 
 The receive side keeps the committed expected number ``expected`` and a speculative number
 ``expected_spec``. A payload flit whose sequence number equals ``expected_spec`` at its edge 6 is
-forwarded to the fabric, and ``expected_spec`` advances. Records commit strictly in arrival order,
-so a verdict takes effect only after those of all older records.
+forwarded to the fabric and ``expected_spec`` advances, unless the flit is already known bad there
+(all syndromes zero with a failed arrival CRC, or a codeword that the key-equation solve finds
+uncorrectable). It is then judged like a flit that is not delivered. A flit that only the root
+search finds uncorrectable is forwarded and delivered bad. Records commit strictly in arrival
+order, so a verdict takes effect only after those of all older records.
 
 - A good forwarded flit advances ``expected`` (``CNT_RX_FLITS``) and closes the replay episode.
 - A bad forwarded flit returns ``expected_spec`` to ``expected``, marks every flit forwarded since
-  as bad on its last beat, and opens a replay episode.
+  as bad on its last beat, and asks for replay.
+- A flit already marked bad by a rollback neither commits nor rolls back again.
 - A payload flit 1 to 64 behind ``expected_spec`` is a duplicate, dropped without a request
   (``CNT_DUPLICATES``).
-- A payload flit ahead of ``expected_spec``, or a bad flit, opens a replay episode if none is
-  open. One request is sent for each episode.
+- A bad flit that is not forwarded, and a payload flit ahead of ``expected_spec``, ask for replay.
+
+A flit that asks for replay sets the request flag, whose header carries ``expected`` as
+acknowledge, and opens a replay episode if none is open. The episode closes when a good
+forwarded flit commits. A commit and an opening on the same edge leave it open, and the opening
+flit still asks. Within an open episode a flit asks again only once the partner has answered the
+last request: after the header that carried it, a payload flit numbered ``expected`` has arrived
+(the first flit of the replay), or a good null flit (the partner has nothing to replay). Flits
+that were already on the wire when a flit failed arrive before the answer, so a burst of
+failures asks once, and the partner restarts its replay at most once for each answer. A failure
+after the answer asks again. That covers a request that replayed nothing, and a rollback whose
+replayed copies arrived as duplicates while the bad flit still waited for delivery.
+
+A clean flit dropped for lack of a slot that would ask (a payload flit that is not a duplicate,
+the next in sequence included, or a flit whose arrival CRC failed) asks only when no episode is
+open, so dropped flits ask at most once between two commits. During a long stall of
+``fab_rx_ready`` the partner's replayed copies are dropped again, and without this limit each of
+them would restart its replay. A flit with errors that finds no slot is not decoded further, and
+it neither asks nor opens an episode.
+
+Flits ask for replay only in INIT_RESP and RUN. A bad flit in INIT_RESP asks and opens an
+episode, and the flag waits for the first null or payload header, since init flits carry no
+request. In DOWN and INIT_REQ no received flit asks or opens an episode.
 
 Acknowledges and replay requests are taken from flits whose own verdict is good, including
 duplicates and flits marked bad only by a rollback. A clean flit is judged by the arrival CRC
@@ -528,17 +563,23 @@ When a newer flit's acknowledge is taken, the acknowledge of every older queued 
 cancelled. An older record's replay request is carried over to the newer flit when both carry
 the same acknowledge, and cancelled otherwise, because a newer acknowledge means that the
 partner has since taken the flit it asked for. Without the carry-over a request on a flit with
-errors, followed by a clean flit, would be lost and the replay would wait for the timer.
+errors, followed by a clean flit, would be lost and the replay would wait for the timer. The
+carry-over does not wait for the older record's verdict, and a record whose header reads stale
+carries no request over.
 
 An ordinary flit whose tags do not match is stale. It is not forwarded, and it gives no
 acknowledge or request and opens no episode. A stale flit with errors is still read for its
-verdict, and a bad verdict opens an episode like that of any other bad flit, because the tags of
+verdict, and a bad verdict asks for replay like that of any other bad flit, because the tags of
 a bad flit cannot be trusted.
 
 A rollback and a forwarding decision can fall on the same edge. The forwarding decision then
 uses the speculative number from before the rollback, and the flit forwarded on that edge is
 marked bad by the rollback like every other flit forwarded since the bad one. Flits classified
-on later edges use the restored number.
+on later edges use the restored number. A rollback marks only flits that were forwarded. A
+record behind it that is not delivered (a duplicate, a flit ahead, a null or stale flit with
+errors) keeps its own verdict, so a duplicate whose verdict is good counts in
+``CNT_DUPLICATES``. A restart marks the record being read, which then neither commits nor asks
+for replay, nor counts as a duplicate.
 
 Reset of each domain
 ====================
@@ -712,7 +753,9 @@ The limit is 3% per rail at 1.25 times full-load power. Drop is linear in curren
 at full-load power is 3% / 1.25 = 2.4%. The block has no level above it inside this limit (the
 bumps sit directly on it), so all 2.4% is its own. Full load is both directions saturated with
 two symbol errors in every codeword and the transmitter replaying, which is the window of the
-bench's workload run between its full-load figures. Every macro counts as enabled with its
+bench's workload run between its full-load figures. The window opens once replays run and has a
+replay start in every 500 cycles. The release 1.0 bench, which stays as it was, opens it 3,000
+cycles before the replay starts, so half of that release's full-load window has no replay. Every macro counts as enabled with its
 Liberty power, which at full load is 2.85 mW for a replay macro and 5.54 mW for a receive macro.
 Both are above the specification's estimates (2.5 and 2.0 mW), so the analysis takes the larger
 figures and adds nothing on top. The macro models are stand-ins, so the drop is an estimate.
@@ -1229,8 +1272,9 @@ registers compared against the events that the bench caused.
    * - run
      - what it covers
    * - ``workload``
-     - full load in both directions with two errors in every codeword, then with the transmitter
-       replaying. Gives the latency and throughput figures.
+     - full load in both directions with two errors in every codeword and the transmitter
+       replaying throughout, which is the window of the full-load power, then the same load
+       without replay for the latency and throughput figures
    * - ``idle``, ``partial``
      - null flits only, with no receive macro read, and one payload flit in four, on a clean
        channel. ``partial`` then runs full load on a clean channel, in which every flit must be
@@ -1240,8 +1284,10 @@ registers compared against the events that the bench caused.
        miscorrection, CRC-only damage, lost and cut flits, init, null and duplicate flits with
        two errors in every codeword, and a stored bit flipped in a corrected flit
    * - ``rollback``
-     - a bad flit followed by good ones, errors that only the root count finds, and a stored bit
-       flipped in a clean flit
+     - a bad flit followed by good ones, errors that only the root count finds, a stored bit
+       flipped in a clean flit, replay requests after an earlier request (a request that
+       replayed nothing, a rollback behind duplicates of its replay, a request from INIT_RESP,
+       a request set in the cycle of a header load), and duplicates behind a rollback
    * - ``replay``
      - lost and damaged acknowledges, requests, duplicates, both replay timers, a replay right
        after a new flit (P1), a carried-over request (P2), a late acknowledge (M1), acknowledges

@@ -1,25 +1,35 @@
-# Release 1.1: receive-buffer read check, a functional ECO on the routed 1.0 database
+# Releases 1.1 and 1.2: functional ECOs on the routed 1.0 database (the receive-buffer read check,
+# then the receive-control repair)
 
 # Patched sources
-# The 1.0 RTL and bench stay as they are. The release's changes are patches in eco/ that are
-# applied to a copy: the bench patch alone gives the new tests on the 1.0 RTL, and both give
-# the 1.1 design.
+# The 1.0 RTL and bench stay as they are. Each later change is a pair of patches in eco/, a bench
+# patch and an RTL patch, applied to a copy in this order: the read check of release 1.1, then the
+# receive-control repair of release 1.2. A bench patch without its RTL patch gives the new tests
+# on the earlier release's RTL, where they are expected to fail.
 ECO_BENCH_PATCH = eco/read_check_bench.patch
 ECO_RTL_PATCH = eco/read_check_rtl.patch
+REPAIR_BENCH_PATCH = eco/receive_control_bench.patch
+REPAIR_RTL_PATCH = eco/receive_control_rtl.patch
+ECO_PATCHES = $(ECO_BENCH_PATCH) $(ECO_RTL_PATCH) $(REPAIR_BENCH_PATCH) $(REPAIR_RTL_PATCH)
 ECO_SOURCE = build/eco/source
 ECO_BENCH_SOURCE = build/eco/bench_on_1.0
+REPAIR_BENCH_SOURCE = build/eco/bench_on_1.1
 ECO_INPUTS = design.json $(shell find rtl tb tests model -type f)
 
-.PHONY: eco-source eco-bench-source
+.PHONY: eco-source eco-bench-source repair-bench-source
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-bench-source: $(ECO_BENCH_SOURCE)/design.json
+repair-bench-source: $(REPAIR_BENCH_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: eco/make_source $(ECO_BENCH_PATCH) $(ECO_RTL_PATCH) $(ECO_INPUTS)
-	eco/make_source $(ECO_SOURCE) $(ECO_BENCH_PATCH) $(ECO_RTL_PATCH)
+$(ECO_SOURCE)/design.json: eco/make_source $(ECO_PATCHES) $(ECO_INPUTS)
+	eco/make_source $(ECO_SOURCE) $(ECO_PATCHES)
 
 $(ECO_BENCH_SOURCE)/design.json: eco/make_source $(ECO_BENCH_PATCH) $(ECO_INPUTS)
 	eco/make_source $(ECO_BENCH_SOURCE) $(ECO_BENCH_PATCH)
+
+$(REPAIR_BENCH_SOURCE)/design.json: eco/make_source $(ECO_BENCH_PATCH) $(ECO_RTL_PATCH) $(REPAIR_BENCH_PATCH) $(ECO_INPUTS)
+	eco/make_source $(REPAIR_BENCH_SOURCE) $(ECO_BENCH_PATCH) $(ECO_RTL_PATCH) $(REPAIR_BENCH_PATCH)
 
 # Synthesis of the patched copy, as a variant of the flow
 ECO_RESULTS_1_1 = $(WORK)/results/asap7/misti_fec/read_check
@@ -28,7 +38,15 @@ ECO_LOGS_1_1 = $(WORK)/logs/asap7/misti_fec/read_check
 .PHONY: eco-synth
 eco-synth: $(ECO_RESULTS_1_1)/1_2_yosys.v
 
-$(ECO_RESULTS_1_1)/1_2_yosys.v: $(ECO_SOURCE)/design.json
+# Synthesis follows the content of the patched RTL, so that a change of the bench or the models
+# alone does not run the ECO again.
+ECO_RTL_SUM = build/eco/source_rtl.md5
+
+$(ECO_RTL_SUM): $(ECO_SOURCE)/design.json
+	cd $(ECO_SOURCE) && md5sum rtl/* > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS_1_1)/1_2_yosys.v: $(ECO_RTL_SUM)
 	$(ORFS) FLOW_VARIANT=read_check RTL_DIR=$(ECO_SOURCE)/rtl synth
 
 # Protocol models of the patched copy

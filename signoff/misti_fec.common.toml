@@ -104,8 +104,10 @@ from = ["u_apb_reset_sync.second_q"]
 reason = "the APB domain's released reset, a level, through misti_sync_bit into the link domain, where it clears the link tag when both domains were reset"
 
 # Supply from the bumps: a 50 um grid from (25, 25) um, VDD where column plus row is even, each
-# bump a 16 um pad on the M9 straps of its own net. Full load is the workload run's window with
-# both directions saturated, two errors in every codeword and the transmitter replaying.
+# bump a 16 um pad on the M9 straps of its own net. Full load is the workload run's window between
+# its full-load figures. In the release 1.2 bench that window has both directions saturated, two
+# errors in every codeword and the transmitter replaying throughout. The frozen 1.0 bench opens
+# it 3,000 cycles before the replay starts, so half of the 1.0 window runs without replay.
 # The macros' power is their Liberty's, with every macro enabled. At full load that is 2.85 mW
 # for each replay macro and 5.54 mW for each receive macro, above the specification's estimates
 # of 2.5 and 2.0 mW, so no macro_mw is added on top.
