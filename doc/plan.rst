@@ -1105,7 +1105,7 @@ absolute anchor, so that states that differ only by an offset merge.
    * - ``link_protocol``
      - window 2, sequence modulo 6, one flit on each wire, one link reset after power-up
      - 8,855,435
-     - 221 s
+     - 131 s
      - no error, liveness proved
    * - ``transmit_pipeline``
      - window 2, sequence modulo 4, two replay slots
@@ -1115,15 +1115,23 @@ absolute anchor, so that states that differ only by an offset merge.
    * - ``receive_pipeline``
      - two flit records and a dropped header, current and stale flits, faulty reads, sequence
        modulo 8
-     - 15,529,316
-     - 179 s
+     - 10,164,128
+     - 196 s
+     - no error
+   * - ``receive_requests``
+     - ``receive_pipeline`` with replay episodes, the request flag and its answer wait, and free
+       header loads, current flits only
+     - 9,601,381
+     - 204 s
      - no error
 
 Message model
 -------------
 
 The model has two ports, one wire in each direction that loses flits and delivers them bad
-(the receiver judges them bad), cumulative acknowledges, one replay request for each episode,
+(the receiver judges them bad), cumulative acknowledges, one replay request for each episode
+(the receive side's later requests replay from the acknowledge of their own header, which the
+free timer below already covers),
 duplicates, a replay timer that may expire whenever flits are outstanding, and link resets of
 either port followed by initialization with separate request and response. It checks that a slot
 is freed only after the partner delivered its flit, that delivered data equals sent data, in
@@ -1227,6 +1235,44 @@ bad only by a rollback still gives its acknowledge, and a flit forwarded on the 
 rollback is marked by it. For release 1.1 it also shows that a clean forwarded flit must commit
 with its read verdict and not at its decision, where the release 1.0 model committed it.
 
+The receive model runs a second time with ``REPLAY_REQUESTS`` set, as ``receive_requests``,
+with the replay episode, the request flag and its answer wait, and a header load of the
+transmit side that may fall on any edge. It checks that a set request stays in the flag until a
+header loaded after it carries it, that every failure is asked for unless a header carrying the
+flag is loaded on its edge or an earlier carried request still waits for its answer, that a
+duplicate never sets the flag, that dropped flits ask at most once between two commits, and that
+no request is set inside an episode while a carried one waits for its answer. The rules that
+failed these checks are kept behind constants of the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - finding
+     - failing case
+     - decision
+   * - P3
+     - A clean payload flit with a failed arrival CRC asks for replay and a header carries the
+       flag. The replayed copy fails its CRC again, and with one request for each episode
+       nothing is asked (release 1.1, ``EPISODE_REQUEST``).
+     - a flit with a slot asks again once the partner has answered the last request
+   * - P4
+     - On the edge of a commit a clean null flit fails and asks while a header takes the older
+       flag, and the sent report on the next edge clears the new request (release 1.1,
+       ``CLEAR_ON_SENT``).
+     - the sent report does not clear a request set in the cycle of the load
+   * - P5
+     - With both slots held, two clean null flits with failed CRCs are dropped and both ask, so
+       every dropped replayed copy would restart the partner's replay (``DROP_ALWAYS_REQUESTS``).
+     - a dropped flit asks only while no episode is open
+   * - P6
+     - After the flag is carried, a clean null flit with a failed CRC asks again before any
+       answer, so a burst of failures restarts the partner's replay without progress
+       (``EVERY_FAILURE_REQUESTS``).
+     - inside an episode a failure asks only after an answer
+
+Asking on a duplicate (``DUPLICATE_REQUESTS``) fails the duplicate check on the first flit.
+
 What the models leave out
 -------------------------
 
@@ -1244,10 +1290,12 @@ already take about 16 million states. It does not model the decoder's arithmetic
 each flit's verdict freely, it keeps the partner at most two flits ahead of the committed
 number, and it does not model the header corruption of a bad flit beyond its verdict. It gives
 the tag match as a flag of each flit and leaves out link restarts and DOWN, which flush the
-pipeline and are covered by the message model. Replay episodes and the request flag sent back to
-the partner are not modelled either. The one difference that this leaves unchecked is that a
-stale flit with a bad verdict opens an episode, and that is safe, because at worst it costs the
-partner one needless replay whose flits arrive here as duplicates. A faulty read is a free
+pipeline and are covered by the message model. The run with replay requests leaves out stale
+flits, restarts, the partner's acknowledges and requests, and the header of an uncorrectable
+flit, which it always reads with its true number. It checks no progress: a request whose answer
+is lost is recovered only by the partner's replay timer, because the flits that arrive ahead of
+the lost answer do not ask again. A stale flit with a bad verdict asks like a bad null flit,
+which at worst costs the partner one needless replay whose flits arrive here as duplicates. A faulty read is a free
 choice for each forwarded flit, so the model does not tell a transient fault from a persistent
 one or say which counter moves, and the partner's timer replays that retry under a persistent
 fault are among its free replays. With two solvers every step

@@ -152,7 +152,7 @@
      end
 --- a/model/murphi/receive_pipeline.m
 +++ b/model/murphi/receive_pipeline.m
-@@ -17,6 +17,23 @@
+@@ -17,6 +17,27 @@
    -- true commits a clean forwarded flit at its decision, as in release 1.0
    CLEAN_COMMIT_AT_DECISION: false;
  
@@ -162,6 +162,10 @@
 +
 +  -- true asks for replay only while no episode is open, as in release 1.1
 +  EPISODE_REQUEST: false;
++
++  -- true lets every failure of a flit with a slot ask for replay without waiting for the
++  -- partner's answer, as first written for release 1.2
++  EVERY_FAILURE_REQUESTS: false;
 +
 +  -- true lets the flag sent in a header clear a request set in the cycle of that header's
 +  -- load, as in release 1.1
@@ -176,7 +180,7 @@
  type
    index_t: 0..RECORDS-1;
    fill_t: 0..RECORDS;
-@@ -29,6 +46,18 @@
+@@ -29,6 +50,19 @@
    class_t: enum { WAITING, FORWARD, DUPLICATE, AHEAD, NOT_PAYLOAD, KNOWN_BAD, STALE };
    ack_state_t: enum { ACK_WAIT, ACK_TAKEN, ACK_CANCELLED };
  
@@ -190,18 +194,20 @@
 +    duplicate: boolean;
 +    dropped_duplicate: boolean;
 +    commit: boolean;
++    answer: boolean;
 +  end;
 +
    -- one decode record; read counts edges since beat 0 was sampled, 9 is the verdict
    record_t: record
      payload: boolean;
-@@ -48,13 +77,17 @@
+@@ -48,13 +82,18 @@
      committed: boolean;
    end;
  
 -  -- header of a flit that found no free buffer slot
 +  -- header of a flit that found no free buffer slot. Only a clean one is decided on: a
-+  -- failed arrival CRC, or a payload flit classified against the speculative number.
++  -- failed arrival CRC, or a payload flit classified against the speculative number. The
++  -- number of every payload flit is kept for the answer to a request.
    dropped_t: record
      valid: boolean;
      age: 0..6;
@@ -214,7 +220,7 @@
    end;
  
    arrival_t: enum { NO_FLIT, NULL_FLIT, PAYLOAD_FLIT, STALE_NULL, STALE_PAYLOAD };
-@@ -73,6 +106,17 @@
+@@ -73,6 +112,20 @@
    gap: gap_t;
    delivered_next: seq_t;
  
@@ -223,16 +229,19 @@
 +  episode: boolean;
 +  request_pending: boolean;
 +  clear_next: boolean;
++  answer_wait: boolean;
 +
 +  -- A request-setting event leaves a request owed until a header loaded after it carries the
-+  -- flag. dropped_asked records a request from a dropped flit since the last commit.
++  -- flag. answer_due records a carried request whose answer has not arrived, and
++  -- dropped_asked a request from a dropped flit since the last commit.
 +  owed: boolean;
++  answer_due: boolean;
 +  dropped_asked: boolean;
 +
  function seq_diff(a: seq_t; b: seq_t): seq_t;
  begin
    return (a + SEQ_COUNT - b) % SEQ_COUNT;
-@@ -119,6 +163,47 @@
+@@ -119,6 +172,47 @@
           & (r.class != FORWARD | r.read = 9 | (r.clean & CLEAN_COMMIT_AT_DECISION));
  end;
  
@@ -280,7 +289,7 @@
  -- Sequence numbers and acknowledges are kept relative to the committed number and to
  -- the newest acknowledge taken, which are therefore always 0, so that states that differ
  -- only by an offset merge.
-@@ -130,6 +215,9 @@
+@@ -130,6 +224,9 @@
        queue[i].seq := seq_diff(queue[i].seq, 1);
      end;
    end;
@@ -290,7 +299,7 @@
    expected_spec := seq_diff(expected_spec, 1);
    sender_seq := seq_diff(sender_seq, 1);
    delivered_next := seq_diff(delivered_next, 1);
-@@ -185,7 +273,7 @@
+@@ -185,7 +282,7 @@
  
  -- commit in arrival order
  
@@ -299,7 +308,7 @@
  var stop: boolean;
  begin
    stop := false;
-@@ -197,8 +285,10 @@
+@@ -197,8 +294,10 @@
            if queue[i].good & !queue[i].marked then
              assert queue[i].seq = 0 "commit out of order";
              renumber_seq();
@@ -311,32 +320,36 @@
              expected_spec := 0;
              for j: index_t do
                if j > i & j < fill & queue[j].class = FORWARD then
-@@ -232,18 +322,71 @@
+@@ -232,18 +331,89 @@
    settle_header(i);
  end;
  
 +-- A flit that fails or is found ahead opens an episode and asks for replay, and a duplicate
-+-- does neither. Every such flit with a slot asks. A flit dropped for lack of a slot asks only
-+-- while no episode is open, or on the edge of a commit. The transmit side may load a header
++-- does neither. A flit with a slot asks when no episode is open or when the partner has
++-- answered the last request, and a flit dropped for lack of a slot asks only when no episode
++-- is open. A commit on the same edge counts as no episode. The transmit side may load a header
 +-- on any edge, and that header carries the flag as it was before the edge.
 +
 +procedure request_edge(ev: events_t; load: boolean);
 +var open_gate: boolean;
++    answered: boolean;
 +    failure: boolean;
 +    dropped_failure: boolean;
 +    request_set: boolean;
 +    dropped_set: boolean;
 +    carried: boolean;
++    covered: boolean;
 +begin
 +  failure := ev.failure | (ev.duplicate & DUPLICATE_REQUESTS);
 +  dropped_failure := ev.dropped_failure | (ev.dropped_duplicate & DUPLICATE_REQUESTS);
 +  open_gate := !episode | ev.commit;
++  answered := !answer_wait | ev.answer | EVERY_FAILURE_REQUESTS;
 +  if EPISODE_REQUEST then
 +    request_set := (failure | dropped_failure) & open_gate;
 +    dropped_set := dropped_failure & open_gate;
 +  else
 +    dropped_set := dropped_failure & (open_gate | DROP_ALWAYS_REQUESTS);
-+    request_set := failure | dropped_set;
++    request_set := (failure & (open_gate | answered)) | dropped_set;
 +  end;
 +
 +  -- a duplicate never sets the flag
@@ -351,13 +364,26 @@
 +    dropped_asked := true;
 +  end;
 +
++  -- no restart without an answer
 +  carried := load & request_pending;
-+  owed := ev.failure | (ev.dropped_failure & open_gate) | (owed & !carried);
++  assert !request_set | open_gate | ev.answer | !(answer_due | carried)
++    "replay requested again in an episode before the last request was answered";
++
++  -- A set request stays owed until a later header carries it. An event on the edge of a
++  -- header load, or while a carried request waits for its answer, owes nothing more, because
++  -- that replay starts at or before the failed number.
++  covered := carried | (answer_due & !ev.answer);
++  owed := ((ev.failure | (ev.dropped_failure & open_gate)) & !covered) | request_set
++          | (owed & !carried);
++  answer_due := carried | (answer_due & !ev.answer);
++
++  -- flag, answer wait and episode
 +  if clear_next then
 +    request_pending := false;
 +  end;
 +  request_pending := request_pending | request_set;
 +  clear_next := carried & (CLEAR_ON_SENT | !request_set);
++  answer_wait := request_set | (answer_wait & !ev.answer);
 +  episode := (episode & !ev.commit) | failure | dropped_failure;
 +end;
 +
@@ -381,20 +407,29 @@
 +  ev.duplicate := false;
 +  ev.dropped_duplicate := false;
 +  ev.commit := false;
++  ev.answer := false;
  
    -- edge 6, clean verdict and forwarding decision of each record
    for i: index_t do
-@@ -270,10 +413,39 @@
+@@ -270,7 +440,49 @@
              queue[i].class := AHEAD;
            end;
          end;
 +        if queue[i].clean then
 +          note_failure(decided_failure(queue[i]), true, ev);
 +        end;
-       end;
-     end;
-   end;
- 
++
++        -- The flit numbered as committed, or a good null flit, answers a request once the
++        -- flag has been sent.
++        if REPLAY_REQUESTS & !request_pending & !queue[i].stale
++           & (queue[i].payload -> queue[i].seq = 0)
++           & (!queue[i].payload -> queue[i].clean & queue[i].good) then
++          ev.answer := true;
++        end;
++      end;
++    end;
++  end;
++
 +  -- edge 6 of a dropped flit, against the same speculative number
 +  if dropped.valid & dropped.age < 6 then
 +    dropped.age := dropped.age + 1;
@@ -404,7 +439,7 @@
 +        -- nothing to decide
 +      elsif dropped.crc_failed then
 +        dropped_failure := FAILED;
-+      elsif dropped.payload then
++      elsif dropped.usable & dropped.payload then
 +        behind := seq_diff(expected_spec, dropped.seq);
 +        if behind >= 1 & behind <= SEQ_COUNT / 2 then
 +          dropped_failure := FOUND_DUPLICATE;
@@ -413,18 +448,20 @@
 +        end;
 +      end;
 +      note_failure(dropped_failure, false, ev);
++      if REPLAY_REQUESTS & !request_pending
++         & (dropped.payload -> dropped.seq = 0)
++         & (!dropped.payload -> dropped.usable) then
++        ev.answer := true;
++      end;
 +      if dropped.usable then
 +        take_header(dropped.ack, dropped.request, fill);
-+      end;
+       end;
 +      undefine dropped;
 +      dropped.valid := false;
-+    end;
-+  end;
-+
-   -- reads in progress, verdict and the fabric's last beat at read edge 9
-   for i: index_t do
-     if i < fill & queue[i].reading & queue[i].read < 9 then
-@@ -284,6 +456,7 @@
+     end;
+   end;
+ 
+@@ -284,6 +496,7 @@
          end;
          if !queue[i].clean then
            verdict(i);
@@ -432,7 +469,7 @@
          end;
          if queue[i].class = FORWARD & queue[i].good & !queue[i].marked then
            assert !read_fault "flit delivered good after a faulty read";
-@@ -294,7 +467,7 @@
+@@ -294,7 +507,7 @@
        end;
      end;
    end;
@@ -441,7 +478,7 @@
  
    -- next read in arrival order, beat 0 sampled at edge 6 at the earliest, 7 edges apart
    if read_spacing > 0 then
-@@ -314,17 +487,9 @@
+@@ -314,17 +527,9 @@
      end;
    end;
  
@@ -462,13 +499,13 @@
    end;
  
    -- arrival: the input register loads beat 7 at edge 1
-@@ -352,6 +517,13 @@
+@@ -352,6 +557,13 @@
        dropped.ack := header_ack;
        dropped.request := request;
        dropped.usable := clean & good & (!stale | IGNORE_TAGS);
 +      if REPLAY_REQUESTS then
 +        dropped.crc_failed := clean & !good;
-+        dropped.payload := clean & good & arrival = PAYLOAD_FLIT;
++        dropped.payload := arrival = PAYLOAD_FLIT;
 +        if dropped.payload then
 +          dropped.seq := sender_seq;
 +        end;
@@ -476,14 +513,16 @@
        if arrival = PAYLOAD_FLIT then
          sender_seq := (sender_seq + 1) % SEQ_COUNT;
        end;
-@@ -396,49 +568,54 @@
+@@ -396,49 +608,56 @@
    sender_ack := 0;
    gap := 8;
    delivered_next := 0;
 +  episode := false;
 +  request_pending := false;
 +  clear_next := false;
++  answer_wait := false;
 +  owed := false;
++  answer_due := false;
 +  dropped_asked := false;
  end;
  
@@ -544,7 +583,7 @@
      end;
    end;
  end;
-@@ -463,3 +640,6 @@
+@@ -463,3 +682,6 @@
  
  invariant "speculation returns to the committed number when idle"
    fill = 0 -> expected_spec = 0 & delivered_next = 0;
