@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Every finding below comes with a case that fails in the reviewed plan. Bench runs are named
 as in the testbench (``+test=NAME``), the Murphi models are ``link_protocol``,
-``transmit_pipeline`` and ``receive_pipeline`` (``make model``), and flow runs are named as in
+``transmit_pipeline``, ``receive_pipeline`` and ``receive_requests`` (``make model``), and flow runs are named as in
 their run records.
 
 Plan review
@@ -234,3 +234,58 @@ requirements, the plan's release 1.1 section, the 1.0 specification and the rece
        counts as a CRC failure, and the interface says that a buffer fault can hide there.
      - ``rollback`` and ``link_reset`` (bit flipped in a clean flit), ``errors`` (bit flipped
        in a corrected flit), each checking which counter moves
+
+Review of the release 1.2 change
+================================
+
+The replay-request rule of release 1.2 (requests after an answer, the limit on dropped flits,
+the sent report and the rollback mark) was reviewed against the requirements and the
+specification's link protocol and read check sections, before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - Under back-pressure a and a+1 wait forwarded, a+2 is uncorrectable and asks with
+       acknowledge a, and a+3 arrives ahead inside the episode. The header with the request
+       reaches the partner with errors and waits there. a and a+1 commit, and the next clean
+       header carries acknowledge a+2 and cancels the waiting request, because the
+       acknowledges differ. Nothing asks again, so a+2 and a+3 return only on the partner's
+       timer.
+     - moderate
+     - none in release 1.2: the carry-over rule is that of release 1.0, and the partner's
+       timer recovers the loss. Listed as a weakness in the integration notes.
+     - not tested
+   * - Q2
+     - On a partly loaded link a null flit sent before the partner took the request arrives
+       after it and counts as the answer, so a payload flit still on the wire behind it asks
+       again and the partner restarts its replay from the same number.
+     - moderate
+     - the specification states it. A null flit carries no field that tells when it was sent,
+       so the restarts are bounded by the payload flits on the wire within a round trip.
+     - ``receive_requests`` (a null flit may answer at any time); not tested at the ports
+   * - Q3
+     - The carry-over and the answer compare header fields of records whose verdict is still
+       to come, and the plan did not say whether raw or corrected fields are used.
+     - minor
+     - the specification says that corrected headers are used, as the RTL does
+     - ``receive_pipeline`` (carry-over), bench ``replay`` (P2)
+   * - Q4
+     - A request set in the cycle of a header load while another one is pending could be read
+       as merged into the loaded flag.
+     - minor
+     - the specification says that it stays pending and goes out in a later flit
+     - ``receive_requests`` (P4), bench ``rollback`` (header loads from 4 cycles before to 2
+       after the opening)
+   * - Q5
+     - The plan did not say whether a restart clears a pending request flag, which would
+       otherwise go out with acknowledge 0.
+     - minor
+     - the specification says that the restart clears it, as the RTL does
+     - not tested on its own

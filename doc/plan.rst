@@ -451,7 +451,7 @@ The link state machine has four states. Only flits whose verdict is good are tak
        flit whose tags match is processed.
 
 A restart of the numbering sets the next sequence number, the acknowledged number and both
-expected numbers to 0, empties the replay buffer, and closes any replay episode. On the receive
+expected numbers to 0, empties the replay buffer, closes any replay episode and clears the request flag. On the receive
 side it drops, uncounted, every flit whose forwarding decision is still to come and every record
 that waits for the read engine, including a flit whose beat 0 came before the restart. The
 record being read finishes, and its corrections and failures are counted. Leaving DOWN (enable
@@ -510,8 +510,9 @@ the round trip of a flit and its acknowledge.
 
 Every header carries the committed expected number as acknowledge. The replay request flag is
 sent in exactly one flit when the receive side has a request pending, and then cleared. The
-transmit side reports the flag sent one cycle after the header load that took it, so a request
-set in the cycle of that load stays pending for a later flit.
+transmit side reports the flag sent one cycle after the header load that took it, and the
+report does not clear a request set in the cycle of that load, even one that joins a request
+already pending, so that request goes out in a later flit.
 
 Receive side, speculation and commit
 ------------------------------------
@@ -537,9 +538,12 @@ acknowledge, and opens a replay episode if none is open. The episode closes when
 forwarded flit commits. A commit and an opening on the same edge leave it open, and the opening
 flit still asks. Within an open episode a flit asks again only once the partner has answered the
 last request: after the header that carried it, a payload flit numbered ``expected`` has arrived
-(the first flit of the replay), or a good null flit (the partner has nothing to replay). Flits
-that were already on the wire when a flit failed arrive before the answer, so a burst of
-failures asks once, and the partner restarts its replay at most once for each answer. A failure
+(the first flit of the replay), or a good null flit (the partner has nothing to replay). Both
+are judged at the flit's forwarding decision on its corrected header. On a saturated link the
+flits that were already on the wire when a flit failed arrive before the answer, so a burst of
+failures asks once. On a partly loaded link a null flit sent before the partner took the request
+also counts as the answer, so each payload flit still on the wire behind it can ask once more
+and restart the partner's replay from the same number. A failure
 after the answer asks again. That covers a request that replayed nothing, and a rollback whose
 replayed copies arrived as duplicates while the bad flit still waited for delivery.
 
@@ -562,7 +566,7 @@ A clean flit that is forwarded still commits, or rolls back, with its read verdi
 When a newer flit's acknowledge is taken, the acknowledge of every older queued record is
 cancelled. An older record's replay request is carried over to the newer flit when both carry
 the same acknowledge, and cancelled otherwise, because a newer acknowledge means that the
-partner has since taken the flit it asked for. Without the carry-over a request on a flit with
+partner has since taken the flit it asked for. The comparison uses the corrected headers. Without the carry-over a request on a flit with
 errors, followed by a clean flit, would be lost and the replay would wait for the timer. The
 carry-over does not wait for the older record's verdict, and a record whose header reads stale
 carries no request over.
