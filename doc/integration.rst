@@ -16,12 +16,13 @@ clean-checkout ``make signoff`` of commit ``e64798f`` (run ``k2-signoff5``), reb
 with a new clock tree, supply grid and clock-slew repair, and is the database that the release
 hands over; where its figures differ they are named with it.
 
-Release 1.1 is the current release: the same block with a read check of every delivered flit
-and spare cells, added as a functional ECO on the release 1.0 database (level
-``misti_fec_eco``). The ECO moves no cell and keeps the outline, pins, supply grid and clock tree,
-so the sections on outline, pins, supply, clocks, budgets, BIST and scan hold for both releases.
-`Release 1.1`_ gives the new registers, the behaviour under a persistent fault, the spare cells
-and the figures that changed.
+Release 1.2 is the current release: the same block with a read check of every delivered flit
+and spare cells (release 1.1) and a repair of the receive side's replay requests (release 1.2),
+both added as a functional ECO on the release 1.0 database (level ``misti_fec_eco``). The ECO
+moves no cell and keeps the outline, pins, supply grid and clock tree, so the sections on
+outline, pins, supply, clocks, budgets, BIST and scan hold for every release. `Release 1.1`_
+gives the new registers, the spare cells and the figures of release 1.1, and `Release 1.2`_
+what changed after it and the figures of the current release.
 
 Outline and pins
 ================
@@ -558,7 +559,8 @@ register changes are:
 A transient fault, such as one flipped stored bit, costs one replay. A persistent fault in every
 word of a receive macro, such as a stuck bit column, fails nearly every delivered flit: each
 leaves with ``fab_rx_bad`` high, the acknowledge stays where it is, and delivery stops while the
-partner's replay timer retries. A persistent fault in one word fails only the flits stored there,
+partner retries (in release 1.1 on its replay timer, in release 1.2 about once a round trip on
+the port's requests). A persistent fault in one word fails only the flits stored there,
 each marked bad, counted and replayed, and delivery goes on at a rate that the traffic decides.
 Software that sees ``buffer_fault`` or a rising ``CNT_BUFFER_FAULTS`` clears ``link_enable``,
 runs memory BIST (see `Memory BIST`_), which names the failing macro, and enables the link again.
@@ -643,6 +645,32 @@ control (9 groups), the register file (9), the receive verdict logic (8) and the
 
 Hold (+4.0 ps at the fast corner), clock-pin slew (43.1 ps at TT), receive latency (10 cycles)
 and throughput (8 cycles per flit) are the same in both releases.
+
+Release 1.2
+===========
+
+Release 1.2 repairs three faults of the receive side's replay requests in releases 1.0 and 1.1
+(Misti-FEC specification, Receive side, speculation and commit). It is built, like release 1.1,
+as a functional ECO on the routed release 1.0 database: the patches of release 1.1 and of the
+repair are applied together, so the ECO database holds both. ID reads 32'h4D46_0102, and no
+other register or port changes. The changes that software or a partner port can see are:
+
+- A flit that fails, or a gap in the sequence, now always leads to a replay request, also when
+  an earlier request is still open. In releases 1.0 and 1.1 such a failure could wait for the
+  partner's replay timer, and with the timer at 0 it was never recovered.
+- A request set in the cycle in which a header takes the flag is no longer lost.
+- A duplicate with symbol errors that arrives behind a rollback now counts in
+  ``CNT_DUPLICATES``.
+- Under a persistent fault in every word of a receive macro the partner replays about once a
+  round trip on the port's requests instead of once a timer period.
+- ``REPLAY_TIMEOUT`` 0 is meant for tests. With the timer off, a request lost on the wire or a
+  replayed flit lost again can stay lost.
+
+The bench's full-load window now covers only cycles in which the transmitter replays (the
+release 1.0 bench opens it 3,000 cycles before the replay starts), so the power figures of
+release 1.2 are not measured on the same window as those of earlier releases.
+
+@@FIGURES12@@
 
 Known weaknesses
 ================

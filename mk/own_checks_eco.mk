@@ -1,4 +1,4 @@
-# Own checks, hand-off views and drop maps of the release 1.1 database (flow variant read_check)
+# Own checks, hand-off views and drop maps of the ECO database (releases 1.1 and 1.2, flow variant read_check)
 
 READ_CHECK_RESULTS ?= $(WORK)/results/asap7/misti_fec/read_check
 READ_CHECK_CHAINS ?= $(WORK)/reports/asap7/misti_fec/base/scan_chains.rpt

@@ -1,4 +1,5 @@
-# Misti-FEC release 1.1, the receive-buffer read check as a functional ECO on the 1.0 database
+# Misti-FEC release 1.2: the receive-buffer read check of release 1.1 and the receive-control
+# repair, as one functional ECO on the 1.0 database
 include = ["signoff/misti_fec.limits.toml", "signoff/misti_fec.common.toml", "signoff/misti_fec_eco.frozen.toml"]
 design = "$source/design.json"
 
@@ -22,36 +23,36 @@ model = ["$source/tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["$source/tb/models/fakeregfile_64x64.sv"]
 
-# The ECO's own targets, set from the repaired patch before its sign-off run (eco/compare.py on
-# the repaired database against the routed 1.0 database, commit 61dd124). They are not widened
-# after a run.
-# Cells added: the logic patch, its buffers and hold buffers, the 30 clock buffers of the new
+# The ECO's own targets, set from the repaired release 1.2 patch before its route and sign-off
+# (eco/compare.py on 5_eco_repair.odb against the routed 1.0 database, run k2-rcc-repair1). They
+# are not widened after a run.
+# Cells added: the logic patch, its buffers and hold buffers, the clock buffers of the new
 # registers' leaves, the spares and their tie cells; the route and the post-route stage add none.
 [[goal]]
 figure = "cells_added"
-max = 6911
+max = 6228
 
 # Cells removed: the gates of the 1.0 netlist that the patch leaves without a load, and no other.
 [[goal]]
 figure = "cells_removed"
-max = 1132
+max = 227
 
 # Cells moved: none; new cells go into free sites only.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Cells resized and nets rerouted, set before the clean-checkout run from the first two routed
-# databases of this patch (runs k2-rc-route5 and k2-rc-route6, commits 377ec1c and a2cd359):
-# 290 and 287 cells resized, and 10,051 nets rerouted in the sign-off of k2-rc-route6 (run
-# k2-rc-signoff2), the patch's new nets included. The resized cells are 1.0 cells given another
-# threshold voltage by the repair or the post-route stage; the rerouted nets are the patch's
-# own, the 1.0 nets that it joins and the neighbours that the router took up. An ECO that
-# changes more of the routed block than those databases did fails them.
+# Cells resized: 163 cells of the 1.0 database given another threshold voltage or size by the
+# repair, and the post-route stage's threshold swaps on top. Release 1.1 allowed 167 over its
+# repair stage's 123 (goal 290, from its routes k2-rc-route5 and k2-rc-route6), and 1.2 keeps
+# that allowance: 163 + 167.
 [[goal]]
 figure = "cells_resized"
-max = 290
+max = 330
 
+# Nets rerouted: the patch's 5,544 new nets and the 1.0 nets that the router takes up. Release
+# 1.1's goal allowed 3,824 of those over its 6,227 new nets (10,051, from the sign-off of
+# k2-rc-route6), and 1.2 keeps that allowance: 5,544 + 3,824.
 [[goal]]
 figure = "nets_rerouted"
-max = 10051
+max = 9368
