@@ -260,6 +260,145 @@ beside it.
      - none
      - none
 
+.. list-table:: Steps of release 1.1
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - step
+     - result
+     - run
+   * - new bench runs on the 1.0 RTL
+     - fail as expected: every planted fault (a flipped stored bit on a clean and on a corrected
+       flit, a stuck column, a stuck word) reaches the fabric inside a good flit, with no replay
+       and no count
+     - ``k2-rc-bench10``, ``4e46e3f``
+   * - bench on the patched RTL, release 1.1 form
+     - 12 runs (16 items) pass, latency 10 cycles, 8.00 cycles per flit, 100% of lines and 99.84%
+       of branches, mutants 28 of 30 and 20 of 20
+     - ``k2-rc-bench13``, ``f1cef3a``
+   * - Murphi receive-pipeline model with faulty reads
+     - no error, 15,529,316 states, 179 s (on the first form of the check; the verdict is the
+       same function)
+     - ``make eco-model``, ``094ad52``
+   * - first form routed (read data gated at the tree's input)
+     - zero router markers in 53 minutes, but setup -3,587 ps: the late delivery decision drove
+       259 gates unbuffered with the whole tree behind it
+     - ``k2-rc-route2``, ``ea4e121``
+   * - logic patch of the release 1.1 form
+     - 6,012 cells added, 1,132 swept, 164 new registers
+     - ``k2-rc-place5``, ``8784a41``
+   * - placement with spares, repair
+     - 6,772 cells added with 684 spares and 76 tie cells, no 1.0 cell moved; repair added 101
+       buffers and swapped 297 threshold voltages; +32.4 ps setup on placement estimates
+     - ``k2-rc-place5``, ``k2-rc-repair6``, ``8784a41``
+   * - route
+     - 8,153 nets, zero markers in 64 minutes (second attempt after a DRT-1231)
+     - ``k2-rc-route4``, ``8784a41``
+   * - timing on the flow's extraction
+     - setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32
+       registers of the new counter
+     - ``k2-rc-route4``
+   * - sign-off slack, clocks and electrical checks (partial run)
+     - setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (``scan_in[5]`` to
+       ``roots_q[3]/SI``), 44 pins over the slew limit; clock-pin slew 267 ps at TT against 60 ps
+       (76 pins, worst at the new counter)
+     - ``k2-rc-signoff1``, ``12b7f1a``
+   * - frozen check
+     - ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock
+       tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair
+     - ``k2-rc-route4``
+   * - rebuilt with clock leaves and the post-route threshold stage
+     - route to zero markers (second attempt after a DRT-1231); post-route swaps took setup from
+       -163.3 ps to -11.1 ps (272 gates), hold +4.0 ps; 6,911 cells added, 1,132 removed, 290
+       resized, 0 moved
+     - ``k2-rc-route5``, ``377ec1c``
+   * - sign-off frozen, slack and electrical checks (partial run)
+     - frozen 7 of 7 (clock tree passes); electrical 19 of 19; slack fails setup only, -11.1 ps
+       in func and bist at ``eval_crc_term[26]`` (3 endpoints); hold +4.0 ps passes
+     - ``k2-rc-route5``
+   * - fanout trees in place of slew chains, extraction in a session of its own, first route
+       attempt seeded with the known blocked pin
+     - route in one attempt, zero markers; post-route setup +20.8 ps, hold +4.0 ps; 6,911 cells
+       added, 1,132 removed, 287 resized, 0 moved; 2,709 nets of the 1.0 database with changed
+       wires (was 70,007, all but 2,707 from the extraction)
+     - ``k2-rc-route6``, ``a2cd359``
+   * - full sign-off of ``misti_fec_eco`` (working tree, not a clean checkout)
+     - SIGNOFF FAIL: 25 checks pass (slack, clocks, electrical, DRC, LVS, equiv, frozen, goals,
+       bench, mutants, coverage and the rest); rtl fails on ``pslverr`` (1 of 9,514 registers),
+       gatesim fails every test on both netlists (0x048 reads as an error), power and ir cannot
+       run, record not asked for
+     - ``k2-rc-signoff2``, ``a2cd359``
+   * - own checks and views on the 1.1 database
+     - SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full
+       load, four-state passes, 9 scan chains shift; the views pass all 21 checks; no drop maps
+       (no drop run)
+     - ``k2-rc-signoff2``
+   * - logic patch with every match proved (decision diagrams and ``iprove`` for all that
+       fraiging leaves), checked by the flow with ``--check``
+     - 5,758 new gates (faulty patch 5,848, first fix 6,164), 164 new registers, 1,145 gates
+       swept; no input rests on simulation; ``--check-only`` fails on the faulty patch's
+       ``pslverr``
+     - ``915ae5d``, ``e627731``
+   * - rebuilt ECO
+     - route in one attempt, zero markers; post-route setup +21.2 ps, hold +4.0 ps; 6,820 cells
+       added, 1,145 removed, 272 resized, 0 moved; 2,601 nets of the 1.0 database with changed
+       wires
+     - ``k2-rc-route7``, ``915ae5d``
+   * - full sign-off with ``--record``
+     - SIGNOFF FAIL: 27 checks pass, rtl 7 of 7 and gatesim 24 of 24 among them; electrical fails
+       on one pin at 320.2 ps against 320 ps
+     - ``k2-rc-signoff3``, ``e627731``
+   * - post-route slew swap, full sign-off with ``--record``
+     - SIGNOFF OPEN: 28 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD
+       2.30% and VSS 1.67%; goal cells_removed open (1,145 of at most 1,132); own checks and
+       views pass (SLVT 4.50%, gating 93.19%, idle 16.9%, partial load 37.2%)
+     - ``k2-rc-signoff4``, ``baf54b8``
+   * - logic patch with rectification: a changed input with few register and port inputs keeps
+       its 1.0 cone and takes a correction (1.0 function AND, OR or XOR a cover mapped by ABC)
+       where that changes fewer cells
+     - 33 inputs rectified (``pslverr`` and the 32 bits of ``response_data``); 5,761 cells added
+       by the logic stage (was 5,922), 824 gates swept (was 1,145); ``--check`` proves all 1,752
+       inputs
+     - ``0e958aa``
+   * - rebuilt ECO
+     - route in one attempt, zero markers; post-route setup +20.4 ps, hold +4.0 ps; 6,664 cells
+       added, 824 removed, 271 resized, 0 moved
+     - ``k2-rc-route8``, ``0e958aa``
+   * - full sign-off with ``--record``
+     - SIGNOFF FAIL: 28 checks pass, goals 6 of 6 among them; electrical fails on port_buffers: a
+       patch cell on the port's own net of ``apb_paddr[11]``; own checks and views pass
+     - ``k2-rc-signoff5``, ``0e958aa``
+   * - logic stage leaves port nets out of the patch's connections; rebuilt ECO
+     - route in one attempt, zero markers; post-route setup +20.2 ps, hold +4.0 ps; 6,653 cells
+       added, 824 removed, 277 resized, 0 moved; 2,239 nets of the 1.0 database with changed
+       wires
+     - ``k2-rc-route9``, ``e0873f1``
+   * - full sign-off with ``--record``
+     - **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop
+       VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at
+       most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle
+       16.9%, partial load 37.2%, 9 scan chains)
+     - ``k2-rc-signoff6``, ``e0873f1``
+   * - ``signoff run --release`` on the same build (working tree)
+     - **SIGNOFF PASS** with the release bars: 30 checks pass, record 19 of 19 against
+       ``runs/signoff.csv``; not a clean checkout
+     - ``k2-rc-signoff7``, ``8e13d91``
+   * - clean-checkout ``make -j 2 signoff`` of both levels with ``--record``, from an empty build
+       folder (256 minutes)
+     - **SIGNOFF PASS** for ``misti_fec`` (27 checks) and ``misti_fec_eco`` (28 checks, goals 8
+       of 8: cells added 6,653, removed 824, resized 277, moved 0, nets rerouted 9,010); own
+       checks, views and drop maps of both pass; every database the same as in ``k2-signoff6``
+       and ``k2-rc-route9``
+     - ``k2-signoff7``, ``d3cfe0f``
+   * - ``make signoff-1.0`` and ``make signoff-1.1`` with ``--release`` on that build
+     - **SIGNOFF PASS** with the release bars for both levels: ``misti_fec`` 28 checks (record 19
+       of 19), ``misti_fec_eco`` 29 checks (record 19 of 19, goals 8 of 8); the six own checks,
+       the 21 view checks and the drop maps pass again for both; both targets exit 0
+     - ``k2-release2``, ``d3cfe0f``
+
+The spare cells and the cells of the patch are drawn in ``doc/images/k2_signoff7_spares.png``
+(``make eco-spares-image``, run ``k2-signoff7``).
+
 What stays open
 ---------------
 

@@ -1,0 +1,122 @@
+=========================================
+Release 1.2: receive-control repair as ECO
+=========================================
+
+Release 1.2 mends three faults of the receive side's replay requests and rollback marks in
+releases 1.0 and 1.1, and moves the bench's full-load window to a phase in which the
+transmitter replays throughout. The RTL and bench changes are a second pair of patches
+(``eco/receive_control_rtl.patch`` and ``eco/receive_control_bench.patch``), applied after
+those of release 1.1, and the ECO of release 1.1 is built again from the routed 1.0 database
+with both. The 1.0 RTL, bench and scripts are unchanged.
+
+The faults
+==========
+
+1. A flit that failed, or a gap in the sequence, while an older replay episode was open got no
+   request, because an episode opened only when none was open and closed only at a commit. An
+   episode thus outlived a request that replayed nothing (a bad null flit on an idle link), a
+   request whose replayed copies arrived as duplicates while the failing flit waited for
+   ``fab_rx_ready``, and a request sent from INIT_RESP.
+2. ``tx_request_sent`` is registered from the header load, so it came one cycle after the load
+   and cleared a request set in the load cycle.
+3. A rollback marked every staged and queued record, forwarded or not, and a marked record is
+   not counted as a duplicate, so a duplicate with symbol errors behind a rollback was lost from
+   ``CNT_DUPLICATES``.
+
+The first rule tried (every failure of a flit that holds a slot asks, dropped flits only with
+no episode open) passed the new cases, but failed four existing runs: a stored bit flip in the
+``errors``, ``rollback`` and ``link_reset`` runs asked three times (the rollback and each flit
+already on the wire that then arrived ahead), and a stuck column in ``bist`` asked 68 times in
+900 cycles. The flits on the wire restart the partner's replay before it can deliver anything,
+which is a replay restarted without progress. The rule of the release therefore asks again
+inside an open episode only once the partner has answered the last request: a payload flit
+numbered ``expected`` arrives, or a good null flit, after the flag was sent. The two bench
+expectations of the stuck-column test that encoded the 1.1 rule were changed: the retries now
+come from the port's requests, at most one for each failed retry, and the partner's flits are
+dropped while the buffer-fault count is compared, so that the count holds still.
+
+Tests on release 1.1
+====================
+
+Run ``k2-rcc-bench1``: the bench patch on the release 1.1 RTL (``make repair-bench-source``,
+then ``signoff run signoff/misti_fec_eco.toml --only bench -D source=build/eco/bench_on_1.1``).
+Every new case fails as the faults predict (``rollback``, 17 failures, the last the ID)::
+
+    uncorrectable flit in an open episode: no replay request from 20 after flit 20 failed in cycle 9976
+    miscorrected flit in an open episode: no replay request from 22 after flit 22 failed in cycle 15320
+    lost flit in an open episode: no replay request from 24 after flit 25 arrived ahead in cycle 20672
+    rollback of held flits: no replay request from 26 after flit 26 left marked bad in cycle 25829
+    bad flit in RUN after one in INIT_RESP: no replay request from 0 after flit 0 failed in cycle 30936
+    episode 2 from a rollback, header offset 0: episode 2 opened in cycle 36991 and the first
+      header was loaded in cycle 36991, but no later header carries a replay request from 25
+    episode 2 from a flit ahead, header offset 0: ... no later header carries a replay request from 43
+    episode 2 from a arrival CRC failure, header offset 0: ... no later header carries a replay request from 60
+    copy of g with symbol errors behind a held rollback: counter 0x044 moved by 0, expected 1
+    copy of g+1 with symbol errors decided on the rollback edge: counter 0x044 moved by 0, expected 1
+    copy of g with symbol errors decided on the rollback edge: counter 0x044 moved by 0, expected 1
+
+Each of the first five also reports that the flits were not delivered good within 3,000
+cycles with the partner's timer off. The race cases sweep the header load from 4 cycles before
+to 2 cycles after the opening, and fail only at offset 0. ``bist`` fails on the stuck-column
+expectation of release 1.2 (2 partner timeouts and no request from the port), and
+``registers`` and ``protocol`` on the ID.
+
+Tests on release 1.2
+====================
+
+Run ``k2-rcc-bench2``: ``signoff run signoff/misti_fec_eco.toml --only
+design,bench,coverage,mutants`` on the patched copy of commit ``0b3b961``'s sources. Design 14
+of 14, bench 16 of 16 items, coverage 3 of 3 (100% of lines), mutants 27 of 30 and 20 of 20
+with one proved equivalent. The three survivors are those of release 1.0 (the replay RAM's
+check bit, the DOWN decode of ``take_tag_d`` and the framing count), which the specification
+argues cannot change a port.
+
+The workload run's full-load window is now 1,345 to 7,345 ns: it opens once two replays have
+started, 303 of its 750 transmit slots carry replayed flits (40.4%), and a replay starts in
+every 500 cycles (18 in the window, at most 320 cycles apart). Throughput (8.00 cycles per
+flit) and latency (10 cycles) are measured after it, on the same load without replay. The
+``rollback`` run grew from 9,730 to 24,540 cycles and ``workload`` from 8,170 to 12,310.
+
+Model
+=====
+
+``model/murphi/run.sh`` on the models of the patched copy, as committed in ``bba6f40`` (4
+threads, on a machine loaded by the flow): ``link_protocol`` 8,855,435 states in 131 s, ``transmit_pipeline`` 1,365,
+``receive_pipeline`` 10,164,128 in 196 s and the new request configuration
+``receive_requests`` 9,601,381 in 204 s, all without error. Its checks fail once on each rule
+that breaks them (specification, findings P3 to P6): the 1.1 rule at 4,003 states, the race
+alone at 357,480, every failure asking at 1,340, every drop asking at 306,389, and asking on a
+duplicate at 476. ``receive_pipeline`` fell from 15,529,316 states because the model now
+follows the RTL in two details (a flit marked by a rollback does not roll back again, and a
+dropped flit is decided at its edge 6).
+
+Logic patch, placement and repair
+=================================
+
+Run ``k2-rcc-logic1``: ``make eco-source`` and the logic patch target on the resynthesis of
+the patched copy (``--check``), 6 minutes::
+
+    netlist_diff: 64420 cells before, 68662 after
+    netlist_diff: changed inputs: 295
+    netlist_diff: new gates: 5179
+    netlist_diff: new registers: 166
+    netlist_diff: inputs rectified: 33
+    netlist_diff: patched netlist of 69523 cells in .../read_check/1_2_yosys_patched.v
+    netlist_diff: check, inputs proved unchanged: 1764
+    netlist_diff: check, inputs that differ or are not proved equal: 0
+
+Release 1.1's patched netlist had 69,330 cells and 164 new registers. The two new registers are
+``request_set_last_q`` and ``answer_wait_q``.
+
+Run ``k2-rcc-repair1``: ``make eco-repair`` on the 1.0 database rebuilt by ``make eco`` in this
+build (its ECO again stopped once on ``DRT-1231`` at
+``u_tx_path.u_control.stage_frozen_q$_SDFFE_PN0P_/SE`` and routed clean in the second
+attempt). Logic stage: 5,345 cells added, 227 gates swept, 11,335 pins connected. Placement with
+the 76 spare groups: 6,105 cells added, none moved. Repair: 162 cells of the routed block
+resized (158 in threshold voltage), 4 gates to the super-low threshold, 21 hold buffers; worst
+setup +20.68 ps and hold +7.35 ps on placement estimates. ``eco/compare.py`` against the 1.0
+database: 6,228 cells added, 227 removed, 163 resized, 0 moved, 5,544 new nets. The goals and
+the frozen table of ``signoff/misti_fec_eco.toml`` were set from these figures (commit
+``9d0d38a``) before the route.
+
+@@ROUTE@@
