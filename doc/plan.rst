@@ -1098,7 +1098,7 @@ compiles them with ``-O2 -mcx16`` and fails on any error). Idle fields are undef
 sequence numbers, acknowledges and data values are kept relative wherever the model has no
 absolute anchor, so that states that differ only by an offset merge.
 
-.. list-table:: Model runs (4 threads)
+.. list-table:: Model runs (4 threads, run k2-rcc-model1)
    :header-rows: 1
 
    * - model
@@ -1109,7 +1109,7 @@ absolute anchor, so that states that differ only by an offset merge.
    * - ``link_protocol``
      - window 2, sequence modulo 6, one flit on each wire, one link reset after power-up
      - 8,855,435
-     - 131 s
+     - 141 s
      - no error, liveness proved
    * - ``transmit_pipeline``
      - window 2, sequence modulo 4, two replay slots
@@ -1120,13 +1120,13 @@ absolute anchor, so that states that differ only by an offset merge.
      - two flit records and a dropped header, current and stale flits, faulty reads, sequence
        modulo 8
      - 10,164,128
-     - 196 s
+     - 203 s
      - no error
    * - ``receive_requests``
      - ``receive_pipeline`` with replay episodes, the request flag and its answer wait, and free
        header loads, current flits only
      - 9,601,381
-     - 204 s
+     - 199 s
      - no error
 
 Message model

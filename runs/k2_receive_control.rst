@@ -80,10 +80,15 @@ flit) and latency (10 cycles) are measured after it, on the same load without re
 Model
 =====
 
-``model/murphi/run.sh`` on the models of the patched copy, as committed in ``bba6f40`` (4
-threads, on a machine loaded by the flow): ``link_protocol`` 8,855,435 states in 131 s, ``transmit_pipeline`` 1,365,
-``receive_pipeline`` 10,164,128 in 196 s and the new request configuration
-``receive_requests`` 9,601,381 in 204 s, all without error. Its checks fail once on each rule
+Run ``k2-rcc-model1``: ``make eco-model`` on the patched copy of commit ``a7ee5f5`` (its model
+files are those of ``bba6f40``), 4 threads, beside the ECO route::
+
+    link_protocol: pass, 8855435 states, 141 s
+    transmit_pipeline: pass, 1365 states, 0 s
+    receive_pipeline: pass, 10164128 states, 203 s
+    receive_requests: pass, 9601381 states, 199 s
+
+Its checks fail once on each rule
 that breaks them (specification, findings P3 to P6): the 1.1 rule at 4,003 states, the race
 alone at 357,480, every failure asking at 1,340, every drop asking at 306,389, and asking on a
 duplicate at 476. ``receive_pipeline`` fell from 15,529,316 states because the model now

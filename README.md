@@ -7,23 +7,25 @@ two symbols per codeword on the receive side in a fixed 10-cycle pipeline, and r
 bad flits by go-back-N replay. It is implemented as one flat block, `misti_fec`, in the ASAP7
 kit, with eight 256x64 replay macros and four 64x64 receive-buffer macros.
 
-Release 1.1 adds a read check of every delivered flit and spare cells for later metal-only
-changes, as a functional ECO on the routed 1.0 database (level `misti_fec_eco`).
+Release 1.1 added a read check of every delivered flit and spare cells for later metal-only
+changes, as a functional ECO on the routed 1.0 database (level `misti_fec_eco`). Release 1.2
+repairs the receive side's replay requests and rollback marks in the same ECO, which is built
+again from the 1.0 database with both changes.
 
-![Routed misti_fec_eco](doc/images/k2_signoff7_eco_routed.png)
+![Routed misti_fec_eco](doc/images/k2_rcc_signoff1_eco_routed.png)
 
-The routed release 1.1 database of run `k2-signoff7` (clean-checkout `make -j 2 signoff` of
-commit `d3cfe0f`), M2 to M9 drawn from its GDS by `scripts/routed_image.py` (`make
-eco-image`): replay macros in the north-west and receive macros in the north-east (the dark
-areas, since the macro models have no layout), with the M8 and M9 supply mesh drawn as outlines
-over the signal routing.
+The routed release 1.2 database of run `k2-rcc-signoff1` (commit `@@C@@`), M2 to M9 drawn from
+its GDS by `scripts/routed_image.py` (`make eco-image`): replay macros in the north-west and
+receive macros in the north-east (the dark areas, since the macro models have no layout), with
+the M8 and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: release 1.1 is signed off and is the release.** A clean-checkout `make -j 2 signoff` of commit `d3cfe0f` with an empty build folder (run `k2-signoff7`) gave SIGNOFF PASS for `misti_fec` and `misti_fec_eco`, with every own check and view check of both passing, and `--release` runs of both levels on that build (run `k2-release2`) passed the release bars. Level `misti_fec` is release 1.0, rebuilt and signed off again in the same run.
+@@STATUS@@
 
 | release | what it is | signed off by |
 |---|---|---|
-| 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern (level `misti_fec`) | clean-checkout `make signoff` of `e64798f` (run `k2-signoff5`) and the release run at `4c41cc2` (run `k2-release1`): SIGNOFF PASS with the release bars |
-| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | clean-checkout `make -j 2 signoff` of `d3cfe0f` with `--record` (run `k2-signoff7`) and `make signoff-1.0` and `make signoff-1.1` with `--release` on that build (run `k2-release2`): SIGNOFF PASS with the release bars for both levels |
+| 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern (level `misti_fec`) | clean-checkout `make signoff` of `e64798f` (run `k2-signoff5`) and the release run at `4c41cc2` (run `k2-release1`): SIGNOFF PASS with the release bars; signed off again in `k2-signoff7` and `k2-rcc-signoff1` |
+| 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/read_check_*.patch`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | clean-checkout `make -j 2 signoff` of `d3cfe0f` with `--record` (run `k2-signoff7`) and the `--release` runs on that build (run `k2-release2`): SIGNOFF PASS with the release bars. Built at commit `d3cfe0f` |
+| 1.2 | release 1.1 with the receive-control repair (`eco/receive_control_*.patch`), the same level `misti_fec_eco` | @@SIGNED12@@ |
 
 ## Targets of release 1.1
 
@@ -59,6 +61,51 @@ the 1.0 figures equal those of its release runs `k2-signoff5` and `k2-release1`,
 a reason from a report, a review or a failing test, named in its commit. The lane-wise beat
 registers and the per-lane control copies (commits `d9489d5` and `1a2510b`) are such changes,
 for the idle power of `k2-flow2` and the setup miss of `k2-signoff2`.
+
+## Release 1.2
+
+Release 1.2 mends three faults of the receive control that releases 1.0 and 1.1 share
+(specification, "Receive side, speculation and commit"): a flit that failed, or a gap in the
+sequence, while an older replay episode was open got no replay request, so it waited for the
+partner's timer and was never recovered with the timer off; a request set in the cycle in which
+a header took the flag was cleared by that header's sent report; and a rollback marked
+duplicates too, so a duplicate with symbol errors behind it was not counted. Inside an open
+episode a failure now asks again once the partner has answered the last request, and flits
+dropped for lack of a slot ask at most once between two commits. ID reads 32'h4D46_0102. The
+bench's full-load window now covers only cycles in which the transmitter replays (release 1.0's
+frozen bench opens it 3,000 cycles before the replay starts, so half of 1.0's full-load window
+has no replay). The RTL and bench changes are the patches `eco/receive_control_rtl.patch` and
+`eco/receive_control_bench.patch`, applied after those of release 1.1, and the ECO is built
+again from the signed-off 1.0 database.
+
+| step | result | run |
+|---|---|---|
+| new bench cases on the 1.1 RTL | fail as expected: no request after a failure in an open episode (three variants, held rollback, INIT_RESP), none after a request set in the load cycle (only at offset 0 of the sweep), duplicates with errors behind a rollback not counted; 17 failures in `rollback` | `k2-rcc-bench1`, `0b3b961` |
+| first rule (every failure of a flit with a slot asks) | new cases pass, but a stored bit flip asks three times and a stuck column 68 times in 900 cycles: flits already on the wire restart the partner's replay before it delivers anything | working copy, not committed |
+| bench on the release 1.2 RTL (requests after an answer) | 12 runs (16 items) pass, latency 10 cycles, 8.00 cycles per flit; coverage 3 of 3; mutants 27 of 30 and 20 of 20 (the three survivors of release 1.0) | `k2-rcc-bench2`, `0b3b961` |
+| Murphi request configuration (`make eco-model`) | no error, 9,601,381 states in 199 s; fails on the 1.1 rule, its race, every failure asking, every drop asking and asking on duplicates | `k2-rcc-model1`, `a7ee5f5` |
+| review of the rule | five findings: two stated in the specification, two clarified, one open (a carried request cancelled by a newer acknowledge, below) | `690dbad` |
+| logic patch, placement with spares, repair | 5,345 cells added by the logic stage, 227 gates swept, 166 new registers; 6,228 cells added in all, 163 resized, 0 moved; setup +20.68 ps and hold +7.35 ps on placement estimates | `k2-rcc-logic1`, `k2-rcc-repair1` |
+@@STEPS12@@
+
+Records: `runs/k2_receive_control.rst`. What stays open or weak in 1.2:
+
+@@OPEN12@@
+
+## Release 1.1
+
+Release 1.1 closes the worst weakness of 1.0: a fault in a receive-buffer macro reached the
+fabric inside a flit marked good, because the verdict never read the delivered beats. A
+delivered flit is now judged by the CRC of its corrected beats as read (specification, "Read
+check"). A clean flit's failure counts in the new `CNT_BUFFER_FAULTS` (0x048) and sets the
+sticky `LINK_STATUS.buffer_fault` (bit 21), and a corrected flit's failure counts in
+`CNT_CRC_FAIL`. ID reads 32'h4D46_0101. The change is a functional ECO on the routed 1.0
+database: the 1.0 RTL, bench and flow scripts stay as they are, the RTL and bench changes are
+the patches `eco/read_check_*.patch`, which `make eco-source` applies to a copy, and the ECO has
+its own sign-off configuration, `signoff/misti_fec_eco.toml` (level `misti_fec_eco`). Spare
+cells for later metal-only changes go in with it (specification, "Spare cells"). Release 1.1
+has the receive-control faults that release 1.2 mends. Its steps, figures and open items are in
+`doc/release.rst` and `runs/k2_read_check_eco.rst`; it is built at commit `d3cfe0f`.
 
 ## Release 1.0
 
@@ -103,82 +150,6 @@ image-routed`).
 | DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean (metal and vias traced to every pin; the macros are black boxes) | run `k2-signoff5` |
 | hand-off views | 13 views, each checked against its database or constraints | all 21 checks pass | `make views` in run `k2-signoff5` |
 
-## Release 1.1
-
-Release 1.1 closes the worst weakness of 1.0: a fault in a receive-buffer macro reached the
-fabric inside a flit marked good, because the verdict never read the delivered beats. A
-delivered flit is now judged by the CRC of its corrected beats as read (specification, "Read
-check"). A clean flit's failure counts in the new `CNT_BUFFER_FAULTS` (0x048) and sets the
-sticky `LINK_STATUS.buffer_fault` (bit 21), and a corrected flit's failure counts in
-`CNT_CRC_FAIL`. ID reads 32'h4D46_0101. The change is a functional ECO on the routed 1.0
-database: the 1.0 RTL, bench and flow scripts stay as they are, the RTL and bench changes are
-the patches in `eco/`, which `make eco-source` applies to a copy, and the ECO has its own
-sign-off configuration, `signoff/misti_fec_eco.toml` (level `misti_fec_eco`). Spare cells
-for later metal-only changes go in with it (specification, "Spare cells").
-
-| step | result | run |
-|---|---|---|
-| new bench runs on the 1.0 RTL | fail as expected: every planted fault (a flipped stored bit on a clean and on a corrected flit, a stuck column, a stuck word) reaches the fabric inside a good flit, with no replay and no count | `k2-rc-bench10`, `4e46e3f` |
-| bench on the patched RTL, release 1.1 form | 12 runs (16 items) pass, latency 10 cycles, 8.00 cycles per flit, 100% of lines and 99.84% of branches, mutants 28 of 30 and 20 of 20 | `k2-rc-bench13`, `f1cef3a` |
-| Murphi receive-pipeline model with faulty reads | no error, 15,529,316 states, 179 s (on the first form of the check; the verdict is the same function) | `make eco-model`, `094ad52` |
-| first form routed (read data gated at the tree's input) | zero router markers in 53 minutes, but setup -3,587 ps: the late delivery decision drove 259 gates unbuffered with the whole tree behind it | `k2-rc-route2`, `ea4e121` |
-| logic patch of the release 1.1 form | 6,012 cells added, 1,132 swept, 164 new registers | `k2-rc-place5`, `8784a41` |
-| placement with spares, repair | 6,772 cells added with 684 spares and 76 tie cells, no 1.0 cell moved; repair added 101 buffers and swapped 297 threshold voltages; +32.4 ps setup on placement estimates | `k2-rc-place5`, `k2-rc-repair6`, `8784a41` |
-| route | 8,153 nets, zero markers in 64 minutes (second attempt after a DRT-1231) | `k2-rc-route4`, `8784a41` |
-| timing on the flow's extraction | setup -131.2 ps (read tree), hold -2.5 ps (a scan path), clock slew 416 ps at the 32 registers of the new counter | `k2-rc-route4` |
-| sign-off slack, clocks and electrical checks (partial run) | setup -131.2 ps in func and bist (17 endpoints), hold -9.1 ps (`scan_in[5]` to `roots_q[3]/SI`), 44 pins over the slew limit; clock-pin slew 267 ps at TT against 60 ps (76 pins, worst at the new counter) | `k2-rc-signoff1`, `12b7f1a` |
-| frozen check | ports, placement (1,132 swept gates excepted), pins, pin order and outline kept; clock tree fails on 21 1.0 clock buffers moved to the super-low threshold by the repair | `k2-rc-route4` |
-| rebuilt with clock leaves and the post-route threshold stage | route to zero markers (second attempt after a DRT-1231); post-route swaps took setup from -163.3 ps to -11.1 ps (272 gates), hold +4.0 ps; 6,911 cells added, 1,132 removed, 290 resized, 0 moved | `k2-rc-route5`, `377ec1c` |
-| sign-off frozen, slack and electrical checks (partial run) | frozen 7 of 7 (clock tree passes); electrical 19 of 19; slack fails setup only, -11.1 ps in func and bist at `eval_crc_term[26]` (3 endpoints); hold +4.0 ps passes | `k2-rc-route5` |
-| fanout trees in place of slew chains, extraction in a session of its own, first route attempt seeded with the known blocked pin | route in one attempt, zero markers; post-route setup +20.8 ps, hold +4.0 ps; 6,911 cells added, 1,132 removed, 287 resized, 0 moved; 2,709 nets of the 1.0 database with changed wires (was 70,007, all but 2,707 from the extraction) | `k2-rc-route6`, `a2cd359` |
-| full sign-off of `misti_fec_eco` (working tree, not a clean checkout) | SIGNOFF FAIL: 25 checks pass (slack, clocks, electrical, DRC, LVS, equiv, frozen, goals, bench, mutants, coverage and the rest); rtl fails on `pslverr` (1 of 9,514 registers), gatesim fails every test on both netlists (0x048 reads as an error), power and ir cannot run, record not asked for | `k2-rc-signoff2`, `a2cd359` |
-| own checks and views on the 1.1 database | SLVT 4.58%, gating 93.19%, SRAM enables pass, idle 16.9% and partial load 37.2% of full load, four-state passes, 9 scan chains shift; the views pass all 21 checks; no drop maps (no drop run) | `k2-rc-signoff2` |
-| logic patch with every match proved (decision diagrams and `iprove` for all that fraiging leaves), checked by the flow with `--check` | 5,758 new gates (faulty patch 5,848, first fix 6,164), 164 new registers, 1,145 gates swept; no input rests on simulation; `--check-only` fails on the faulty patch's `pslverr` | `915ae5d`, `e627731` |
-| rebuilt ECO | route in one attempt, zero markers; post-route setup +21.2 ps, hold +4.0 ps; 6,820 cells added, 1,145 removed, 272 resized, 0 moved; 2,601 nets of the 1.0 database with changed wires | `k2-rc-route7`, `915ae5d` |
-| full sign-off with `--record` | SIGNOFF FAIL: 27 checks pass, rtl 7 of 7 and gatesim 24 of 24 among them; electrical fails on one pin at 320.2 ps against 320 ps | `k2-rc-signoff3`, `e627731` |
-| post-route slew swap, full sign-off with `--record` | SIGNOFF OPEN: 28 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.30% and VSS 1.67%; goal cells_removed open (1,145 of at most 1,132); own checks and views pass (SLVT 4.50%, gating 93.19%, idle 16.9%, partial load 37.2%) | `k2-rc-signoff4`, `baf54b8` |
-| logic patch with rectification: a changed input with few register and port inputs keeps its 1.0 cone and takes a correction (1.0 function AND, OR or XOR a cover mapped by ABC) where that changes fewer cells | 33 inputs rectified (`pslverr` and the 32 bits of `response_data`); 5,761 cells added by the logic stage (was 5,922), 824 gates swept (was 1,145); `--check` proves all 1,752 inputs | `0e958aa` |
-| rebuilt ECO | route in one attempt, zero markers; post-route setup +20.4 ps, hold +4.0 ps; 6,664 cells added, 824 removed, 271 resized, 0 moved | `k2-rc-route8`, `0e958aa` |
-| full sign-off with `--record` | SIGNOFF FAIL: 28 checks pass, goals 6 of 6 among them; electrical fails on port_buffers: a patch cell on the port's own net of `apb_paddr[11]`; own checks and views pass | `k2-rc-signoff5`, `0e958aa` |
-| logic stage leaves port nets out of the patch's connections; rebuilt ECO | route in one attempt, zero markers; post-route setup +20.2 ps, hold +4.0 ps; 6,653 cells added, 824 removed, 277 resized, 0 moved; 2,239 nets of the 1.0 database with changed wires | `k2-rc-route9`, `e0873f1` |
-| full sign-off with `--record` | **SIGNOFF PASS**: 29 checks pass; power 84.5 mW (macros from Liberty, an estimate), drop VDD 2.31% and VSS 1.67%; goals cells_added 6,653 (at most 6,911), cells_removed 824 (at most 1,132), cells_moved 0; own checks and views pass (SLVT 4.52%, gating 93.19%, idle 16.9%, partial load 37.2%, 9 scan chains) | `k2-rc-signoff6`, `e0873f1` |
-| `signoff run --release` on the same build (working tree) | **SIGNOFF PASS** with the release bars: 30 checks pass, record 19 of 19 against `runs/signoff.csv`; not a clean checkout | `k2-rc-signoff7`, `8e13d91` |
-| clean-checkout `make -j 2 signoff` of both levels with `--record`, from an empty build folder (256 minutes) | **SIGNOFF PASS** for `misti_fec` (27 checks) and `misti_fec_eco` (28 checks, goals 8 of 8: cells added 6,653, removed 824, resized 277, moved 0, nets rerouted 9,010); own checks, views and drop maps of both pass; every database the same as in `k2-signoff6` and `k2-rc-route9` | `k2-signoff7`, `d3cfe0f` |
-| `make signoff-1.0` and `make signoff-1.1` with `--release` on that build | **SIGNOFF PASS** with the release bars for both levels: `misti_fec` 28 checks (record 19 of 19), `misti_fec_eco` 29 checks (record 19 of 19, goals 8 of 8); the six own checks, the 21 view checks and the drop maps pass again for both; both targets exit 0 | `k2-release2`, `d3cfe0f` |
-
-![Spare cells and patch](doc/images/k2_signoff7_spares.png)
-
-Spare cells (red) and the cells of the patch (blue) on the placed ECO database of run
-`k2-signoff7` (commit `d3cfe0f`), drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
-
-Records: `runs/k2_read_check_tests.rst` and `runs/k2_read_check_eco.rst`. What stays open or
-weak in 1.1:
-
-- Setup is met with +20.2 ps (the margin asks for +10 ps); hold +4.0 ps, as in 1.0.
-- Sign-off's nets_rerouted figure is 9,010, new nets included (2,239 nets of the 1.0 database
-  whose wires changed, by `eco/compare.py` in `k2-rc-route9`), against a goal of at most
-  10,051; cells resized 277 against at most 290. Both goals were set from earlier routes of
-  the same patch (`k2-rc-route5` and `k2-rc-route6`), before the clean-checkout run, and not
-  from a separate estimate of what the patch needs.
-- `files.synth` of the ECO level is the 1.0 netlist with the logic patch, not the resynthesis of
-  the patched RTL, because equiv cannot decide the XOR trees that the resynthesis regroups.
-- The logic patch copies more than the RTL change needs (5,761 cells for a read tree of about
-  4,000): the resynthesis folds the new logic into existing XOR trees, so the logic stage finds
-  no old net for parts of them.
-- The check does not cover the correction XOR, since the read data has a tree of its own; the
-  specification says so.
-- The plan expected a stuck word to stop delivery. It does not: each flit that meets the word
-  is marked bad, counted and replayed, and delivery goes on (runs/k2_read_check_tests.rst).
-- The ECO's 164 new flops are not in the scan chains.
-- The RTL check's proof of the record-term registers (`eval_crc_term`) is undecided and rests on
-  sign-off's random runs (718 of 30,271 compare points, 64 runs of 20,000 cycles, in `k2-signoff7`).
-- Rectification is tried only on register inputs whose cones read at most 22 registers and
-  ports, and never on output ports or the inputs that the residue trees' substitution repairs;
-  the rest are copies of the resynthesis.
-- `eco/route.tcl` repeats the pin-access take-up of `flow/eco.tcl`, which stays as release 1.0
-  built it, and the pin-box part of `fanout_groups` in `eco/fanout_trees.tcl` repeats that of
-  `sink_groups` in `eco/clock_leaves.tcl` (the splits differ).
-
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: the `signoff` command
@@ -192,7 +163,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/misti_fec.toml --only lock,design,bench,mutants,coverage` on
 release 1.0 and, beside it, `signoff run signoff/misti_fec_eco.toml --only
-design,bench,mutants,coverage` on the patched copy of release 1.1 (`make eco-source`), and
+design,bench,mutants,coverage` on the patched copy of release 1.2 (`make eco-source`), and
 `eco/test_netlist_diff.py` (`make test-eco-scripts`), which holds the rectification helpers of
 the logic patch to their definitions on random functions: each variable's truth table, covers
 between their bounds and irredundant, and mapped corrections equal to the 1.0 function combined
@@ -208,17 +179,17 @@ supply fails it, then `signoff run --early` on the placed database, and
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, results in `build/flow` |
 | `make eco` | the ECO on the routed block (`flow/eco.tcl`), results in `build/flow/results/asap7/misti_fec/eco` |
-| `make signoff` | both releases: every stage to GDS, the 1.0 ECO, sign-off, own checks and views of release 1.0 (`signoff-1.0`), and the 1.1 ECO with its sign-off, own checks and views (`signoff-1.1`) |
+| `make signoff` | both levels: every stage to GDS, the 1.0 ECO, sign-off, own checks and views of release 1.0 (`signoff-1.0`), and the ECO of release 1.2 with its sign-off, own checks and views (`signoff-1.2`) |
 | `make own-checks` | SLVT share, clock gating, SRAM enables, power ratios, four-state simulation and scan shift simulation on the final netlist |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC for each mode, in `build/views`, each checked against the database or constraints it came from |
 | `make ci-flow` | placement and its checks, as in CI |
 | `make image`, `make image-routed` | layout pictures of the placed and the routed block |
 | `make model` | the Murphi models of the link protocol and the two pipelines (outside CI) |
-| `make eco-source`, `make eco-bench-source` | the patched copy of the sources for release 1.1, and the 1.0 sources with the new bench alone |
-| `make eco-synth`, `make eco-logic`, `make eco-place`, `make eco-repair`, `make eco-read-check` | release 1.1 ECO stages: synthesis of the patched copy, logic patch on the 1.0 database, placement with spares, repair of the patch, routing and GDS (variant `read_check`) |
-| `make eco-figures`, `make eco-frozen-table`, `make eco-image` | changes and slack of the 1.1 database against 1.0, the frozen table of the sign-off configuration, and the picture of the routed ECO |
+| `make eco-source`, `make eco-bench-source`, `make repair-bench-source` | the patched copy of the sources for release 1.2, the 1.0 sources with the 1.1 bench, and the 1.1 sources with the 1.2 bench |
+| `make eco-synth`, `make eco-logic`, `make eco-place`, `make eco-repair`, `make eco-read-check` | ECO stages: synthesis of the patched copy, logic patch on the 1.0 database, placement with spares, repair of the patch, routing and GDS (variant `read_check`) |
+| `make eco-figures`, `make eco-frozen-table`, `make eco-image` | changes and slack of the ECO database against 1.0, the frozen table of the sign-off configuration, and the picture of the routed ECO |
 | `make eco-logic-check` | the patched 1.0 netlist proved equal to the resynthesis, input by input (the logic rule runs the same check and deletes a patch that fails it) |
-| `make own-checks-eco`, `make views-eco`, `make ir-report-eco` | own checks, hand-off views and drop maps of the 1.1 database |
+| `make own-checks-eco`, `make views-eco`, `make ir-report-eco` | own checks, hand-off views and drop maps of the ECO database |
 | `make eco-model` | the Murphi models of the patched copy |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
@@ -233,10 +204,10 @@ supply fails it, then `signoff run --early` on the placed database, and
 | `tests/` | inputs of the project's own checks; `tests/cases/` holds vectors from `model/gen_vectors.py` and the bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) and by clock and interface |
 | `flow/` | ORFS configuration and the block's floorplan, pin, macro, power-grid, scan, clock-tree, routing, ECO and hand-off scripts |
-| `eco/` | release 1.1: the bench and RTL patches, the copy script, and the ECO's logic, placement, spare-cell and routing scripts |
+| `eco/` | releases 1.1 and 1.2: the bench and RTL patches, the copy script, and the ECO's logic, placement, spare-cell and routing scripts |
 | `signoff/` | sign-off configurations of both levels and the specification's limits (a `pending` list stands there only while a miss is open) |
 | `scripts/`, `mk/` | the project's own checks |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes, release 1.0 |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, releases (`release.rst`) |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
 
 ## Open items
