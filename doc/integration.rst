@@ -16,9 +16,11 @@ clean-checkout ``make signoff`` of commit ``e64798f`` (run ``k2-signoff5``), reb
 with a new clock tree, supply grid and clock-slew repair, and is the database that the release
 hands over; where its figures differ they are named with it.
 
-Release 1.2 is the current release: the same block with a read check of every delivered flit
-and spare cells (release 1.1) and a repair of the receive side's replay requests (release 1.2),
-both added as a functional ECO on the release 1.0 database (level ``misti_fec_eco``). The ECO
+Release 1.2 is the newest build: the same block with a read check of every delivered flit and
+spare cells (release 1.1) and a repair of the receive side's replay requests (release 1.2),
+both added as a functional ECO on the release 1.0 database (level ``misti_fec_eco``). It is not
+signed off, because one hold path misses at the fast corner (see `Release 1.2`_), so release 1.1
+stays the signed-off release. The ECO
 moves no cell and keeps the outline, pins, supply grid and clock tree, so the sections on
 outline, pins, supply, clocks, budgets, BIST and scan hold for every release. `Release 1.1`_
 gives the new registers, the spare cells and the figures of release 1.1, and `Release 1.2`_
@@ -670,7 +672,50 @@ The bench's full-load window now covers only cycles in which the transmitter rep
 release 1.0 bench opens it 3,000 cycles before the replay starts), so the power figures of
 release 1.2 are not measured on the same window as those of earlier releases.
 
-@@FIGURES12@@
+The database of run ``k2-rcc-signoff1`` passes every sign-off check but one: a scan wire from
+``u_rx_path.u_correct.share_q[138]`` to ``share_q[96]`` misses hold by 10.85 ps at the fast
+corner, because the ECO route made the capture register's clock leaf 37 ps slower. The miss
+stands in the project's pending list until an ECO route that keeps the clock leaves' wires is
+signed off.
+
+.. list-table:: Figures of release 1.2 that differ from release 1.1 (run ``k2-rcc-signoff1``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - setup slack, slow corner, func and bist
+     - +21.0 ps
+     - +20.2 ps
+   * - hold slack, fast corner
+     - -10.85 ps (one scan endpoint)
+     - +4.0 ps
+   * - port registers from their mean clock arrival
+     - within 29.3 ps
+     - within 30.1 ps
+   * - power at full load, cells and macros (macros from typical Liberty)
+     - 83.5 mW
+     - 84.5 mW
+   * - standard-cell power at idle, partial and full load
+     - 6.119, 13.513 and 35.221 mW (17.4% and 38.4%)
+     - 6.117, 13.495 and 36.262 mW (16.9% and 37.2%)
+   * - static drop VDD and VSS at full load
+     - 2.31% and 1.56%
+     - 2.31% and 1.67%
+   * - cells in the final database without fill; cell area
+     - 76,138; 11,906 um2
+     - 75,966; 11,880 um2
+   * - SLVT share; flops behind a clock gate
+     - 4.28%; 93.17%
+     - 4.52%; 93.19%
+   * - flops outside the scan chains
+     - 170 (the 166 new ones among them) and 76 spare flops
+     - 168 (the 164 new ones among them) and 76 spare flops
+
+The full-load window of release 1.2 holds only replaying cycles, and that of release 1.1 also
+3,000 cycles without replay, so the power rows compare different windows as well as different
+databases.
 
 Known weaknesses
 ================
@@ -681,8 +726,13 @@ Known weaknesses
   stop delivery: each flit stored there is marked bad, counted and replayed (see `Release
   1.1`_). A chip that integrates release 1.0 instead has no read check at all, and only memory
   BIST finds a receive-macro fault there.
-- The 164 flops that release 1.1 adds are not in the scan chains, so scan tests can neither
-  load nor unload them.
+- The 164 flops that release 1.1 adds, and the two that release 1.2 adds, are not in the scan
+  chains, so scan tests can neither load nor unload them.
+- Releases 1.0 and 1.1 can leave a failed or missing flit to the partner's replay timer, and
+  lose it with the timer at 0 (see `Release 1.2`_). In release 1.2 a request is still cancelled
+  when a newer flit carries a different acknowledge, so a loss behind flits that wait for the
+  fabric can wait for the timer, and on a partly loaded link a failure can restart the partner's
+  replay once more for each payload flit on the wire.
 - After a reset of both domains the link tag restarts at zero (see `Clocks and resets`_).
 - Hold inside the block and at its ports is met with +4.0 ps at the fast corner on the release
   build (run ``k2-signoff5``), and the flow's ECO keeps only 3 ps on its own extraction. Flat

@@ -19,9 +19,11 @@ globally routed netlist of that RTL before the freeze. From here on an RTL chang
 from a report, a review or a failing test, and its commit names that reason.
 
 Release 1.1 changes the receive verdict (see `Read check`_), adds one counter and one status
-bit, and adds spare cells. It is applied as a functional ECO to the routed database of release
-1.0, whose RTL and scripts stay as they are. The RTL change is a patch that the build applies to a
-copy of the sources, and this document describes the design with the patch applied.
+bit, and adds spare cells. Release 1.2 changes when the receive side asks for replay and which
+records a rollback marks (see `Receive side, speculation and commit`_). Both are applied as one
+functional ECO to the routed database of release 1.0, whose RTL and scripts stay as they are.
+Each change is a pair of patches that the build applies to a copy of the sources, and this
+document describes the design with every patch applied.
 
 Flit format and codes
 =====================

@@ -2,10 +2,12 @@
 Misti-FEC releases
 ==================
 
-Two releases are signed off. Release 1.1 (the last section) is the current one: the receive-buffer
-read check and spare cells, built as a functional ECO on the routed release 1.0 database, with
-its own level ``misti_fec_eco``. The sections before it describe release 1.0, which release 1.1
-keeps except where its section says otherwise.
+Releases 1.0 and 1.1 are signed off. Release 1.1 is the receive-buffer read check and spare
+cells, built as a functional ECO on the routed release 1.0 database, with its own level
+``misti_fec_eco``. Release 1.2 (the last section) adds a repair of the receive side's replay
+requests to the same ECO and is not signed off: one hold path misses at the fast corner. The
+first sections describe release 1.0, which the later releases keep except where their sections
+say otherwise.
 
 Release 1.0 hands ``misti_fec`` to chip integration as a routed block with its views, the
 documents that specify it and the scripts that check it. Every file of the release is built
@@ -418,3 +420,71 @@ What stays open
 
 The records are ``runs/k2_read_check_tests.rst`` and ``runs/k2_read_check_eco.rst``, and the
 README lists every open item.
+
+Release 1.2
+===========
+
+Release 1.2 mends three faults of the receive control that releases 1.0 and 1.1 share: a
+failure or a gap while an older replay episode was open got no request, a request set in the
+cycle of a header load was cleared by that header's sent report, and a rollback marked
+duplicates, so a duplicate with errors behind it was not counted (specification, "Receive side,
+speculation and commit"). ID reads 32'h4D46_0102. The RTL and bench changes are the patches
+``eco/receive_control_rtl.patch`` and ``eco/receive_control_bench.patch``, applied after those of
+release 1.1, and ``make signoff-1.2`` builds the ECO again from the signed-off 1.0 database
+with both and judges it with ``signoff/misti_fec_eco.toml``. The bench's full-load window now
+holds only cycles in which the transmitter replays.
+
+Release 1.2 is not signed off. Run ``k2-rcc-signoff1`` (flow inputs of commit ``9d0d38a``, in
+the working tree with a build folder emptied at the start) gave SIGNOFF PASS for ``misti_fec``
+and, for ``misti_fec_eco``, every check but one hold path: -10.85 ps at the fast corner in func,
+shift and bist, a scan wire whose capture clock leaf the ECO route made 37 ps slower. The miss
+stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF @@VERDICT@@.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``misti_fec_eco``
+     - limit or goal
+   * - sign-off verdict
+     - SIGNOFF @@VERDICT@@ (hold in ``signoff/pending``)
+     - SIGNOFF PASS
+   * - setup slack, slow corner
+     - +21.0 ps (func and bist)
+     - +10 ps in func and bist
+   * - hold slack, fast corner, 8 ps uncertainty
+     - -10.85 ps, one endpoint in func, shift and bist
+     - positive
+   * - clock pins at TT; port registers from the mean arrival
+     - 43.4 ps; 29.3 ps
+     - 60 ps; 50 ps
+   * - static drop VDD and VSS
+     - 2.31% and 1.56%
+     - 2.4%
+   * - power at full load (cells and macros)
+     - 83.5 mW (macros from typical-corner Liberty, an estimate)
+     -
+   * - idle and partial load against full load
+     - 17.4% and 38.4%
+     - 18% and 45%
+   * - clock gating; SLVT share
+     - 93.17%; 4.28%
+     - at least 90%; at most 32%
+   * - receive latency; cycles per flit with two errors per codeword
+     - 10; 8.00
+     - 11; 8
+   * - coverage; mutants
+     - 100% of lines, 99.84% of branches; 27 of 30 and 20 of 20
+     - at least 1.0's (100%, 99.8%)
+   * - cells added, removed, resized, moved; nets rerouted
+     - 6,228, 227, 197, 0; 7,962
+     - at most 6,228, 227, 330, 0; 9,368
+   * - DRC and LVS; view checks
+     - clean; @@VIEWS12@@
+     - clean; all pass
+
+What stays open in release 1.2 is listed in the README under Release 1.2, and the run record is
+``runs/k2_receive_control.rst``. Release 1.1 stays the release to integrate until 1.2 is signed
+off; it has the receive-control faults described above.
+

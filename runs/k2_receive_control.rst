@@ -124,4 +124,71 @@ database: 6,228 cells added, 227 removed, 163 resized, 0 moved, 5,544 new nets. 
 the frozen table of ``signoff/misti_fec_eco.toml`` were set from these figures (commit
 ``9d0d38a``) before the route.
 
-@@ROUTE@@
+Route, post-route stage and sign-off
+====================================
+
+Run ``k2-rcc-signoff1``: ``make eco-read-check`` after the repair, then ``make signoff-1.2
+SIGNOFF_ARGS="--record -j 8"``, beside ``make signoff-1.0 SIGNOFF_ARGS="--record -j 7"`` on the
+same build (flow inputs of commit ``9d0d38a``; the later commits change documents and records
+only). The route took one attempt (the seeded pin of ``eco/route_blocked_pins.txt`` again),
+6,941 nets with wires of 1,397 taken up, zero markers, 3,383 s of detailed routing. The
+post-route stage::
+
+    ECO post-route: before    worst setup -77.00 ps, hold -10.85 ps
+    ECO post-route: setup round 1, 256 gates to the super-low threshold
+    ECO post-route: setup round 2, 7 gates to the super-low threshold
+    ECO post-route: hold round 1, 3 gates one threshold slower
+    ECO post-route: slew round 1, 3 drivers to the super-low threshold
+    ECO post-route: after     worst setup +20.97 ps, hold -10.85 ps
+
+``misti_fec`` (``signoff run --record``)::
+
+    SIGNOFF PASS misti_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of ``k2-signoff7``, and its own checks, views and drop maps pass again.
+
+``misti_fec_eco``::
+
+    FAIL  slack        60 of 63 items passed
+            fail hold/func/FF: -0.010849 ns (at least 0), u_rx_path.u_correct.share_q[138]$_DFFE_PP_/QN
+                 to u_rx_path.u_correct.share_q[96]$_DFFE_PP_/SI; 1 of 19467 endpoints miss
+            fail hold/shift/FF: -0.010849 ns ... 1 of 19504 endpoints miss
+            fail hold/bist/FF: -0.010849 ns ... 1 of 19502 endpoints miss
+    PASS  goals        8 of 8 (cells added 6,228 of 6,228, removed 227 of 227, resized 197 of 330,
+                       moved 0, nets rerouted 7,962 of 9,368)
+    PASS  ir           VDD 2.3071 %, VSS 1.5553 % (at most 2.4)
+    PASS  power        83.51 mW, activity from 1,345 to 7,345 ns
+    SIGNOFF FAIL misti_fec_eco (not signed off): 28 passed; failed: slack
+
+Every other check passed: placement, size, structure, grid, equiv, design, frozen (7 of 7), lvs,
+crossings, parasitics, electrical, corners, bench, macros, coverage, power, clocks, constrained,
+exceptions, sdc, routing, gatesim (24 of 24), ir, drc, mutants and rtl (711 of 30,277 points on
+random runs). Setup is +20.97 ps at SS in func and bist.
+
+The hold miss is a direct scan wire from ``share_q[138]`` to ``share_q[96]``, which had +19.6 ps
+in the 1.0 database. Timed the same way on both databases (fast corner, propagated clocks)::
+
+                                        1.0 database   1.2 database
+    clkbuf_leaf_4__059784_ (launch)       16.45 ps       19.11 ps
+    clkbuf_leaf_2__059784_ (capture)      20.21 ps       57.66 ps
+    slack                                +19.59 ps      -10.85 ps
+
+Both leaf nets are among the 6,897 nets that the patch changes (``eco_route_nets.txt``), so the
+ECO route took up their wires and routed them again with the signal nets, and the capture leaf
+came out with a buffer delay almost three times that of the 1.0 tree. The pin count of each leaf
+is the same in both databases (25). The post-route stage swaps only data gates, and the path has
+none. Trials on the database (``replace_cell``, not committed): the launch register at the
+regular threshold gives -0.70 ps, and a faster flavour of the capture register raises its hold
+time. The fix is a route that keeps the wires of the clock leaves, or routes a changed leaf by
+the flow's clock rules, and then a new sign-off; it did not fit in this run. The miss stands in
+``signoff/pending`` with that cause, and release 1.2 is not signed off.
+
+Own checks and views on the 1.2 database (same run): SLVT 4.28%, gating 93.17%, SRAM enables
+pass, idle 17.4% and partial 38.4% of full load (6.119, 13.513 and 35.221 mW standard-cell
+power), four-state pass, 9 chains of 9,181 flops shift 2,332 cycles without a miss (170 flops
+outside the chains: the 166 new ones and the four synchronizer flops), views @@VIEWS12@@.
+Full-load standard-cell power fell from 36.262 mW (release 1.1, the window half without replay)
+to 35.221 mW, and the idle and partial ratios rose from 16.9% and 37.2% to 17.4% and 38.4%.
+The drop at 1.25 times full load stays under its limit (VDD 2.31%).
+
+@@OPENRUN@@

@@ -679,3 +679,53 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - 0 (DRC check passes)
      - 11,880 cell area (1.1); 11,005 (1.0)
      - k2_read_check_eco.rst
+   * - k2-rcc-bench1
+     - 0b3b961
+     - bench of release 1.2 on the release 1.1 RTL: 17 failures in ``rollback`` (every new case, as predicted), ``bist`` on the new stuck-column expectation, ID
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_receive_control.rst
+   * - k2-rcc-bench2
+     - 0b3b961
+     - design, bench, coverage and mutants of release 1.2 on the patched copy: 16 of 16 bench items, 100% of lines, mutants 27 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_receive_control.rst
+   * - k2-rcc-model1
+     - a7ee5f5
+     - ``make eco-model``: four models without error, ``receive_requests`` 9,601,381 states in 199 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k2_receive_control.rst
+   * - k2-rcc-repair1
+     - 9d0d38a
+     - 1.0 database rebuilt, logic patch (5,345 cells, 166 registers), placement with spares, repair; 6,228 added, 227 removed, 163 resized, 0 moved
+     - +20.68 (placement estimate)
+     - n/a
+     - +7.35
+     - n/a
+     - n/a
+     - n/a
+     - k2_receive_control.rst
+   * - k2-rcc-signoff1
+     - 9d0d38a
+     - ECO route (one attempt, 0 markers), post-route stage, both sign-offs with ``--record``: ``misti_fec`` SIGNOFF PASS; ``misti_fec_eco`` fails hold at one scan endpoint (capture clock leaf rerouted), SIGNOFF OPEN with the row in ``signoff/pending``
+     - +21.0 (1.2); +14.3 (1.0)
+     - 0
+     - -10.85 (1.2); +4.0 (1.0)
+     - n/a
+     - 0 (DRC check passes)
+     - 11,906 cell area (1.2); 11,005 (1.0)
+     - k2_receive_control.rst
