@@ -399,7 +399,8 @@ beside it.
      - ``k2-release2``, ``d3cfe0f``
 
 The spare cells and the cells of the patch are drawn in ``doc/images/k2_signoff7_spares.png``
-(``make eco-spares-image``, run ``k2-signoff7``).
+(``make eco-spares-image``), and the routed database in
+``doc/images/k2_signoff7_eco_routed.png`` (``make eco-image``), both from run ``k2-signoff7``.
 
 What stays open
 ---------------
@@ -438,7 +439,7 @@ Release 1.2 is not signed off. Run ``k2-rcc-signoff1`` (flow inputs of commit ``
 the working tree with a build folder emptied at the start) gave SIGNOFF PASS for ``misti_fec``
 and, for ``misti_fec_eco``, every check but one hold path: -10.85 ps at the fast corner in func,
 shift and bist, a scan wire whose capture clock leaf the ECO route made 37 ps slower. The miss
-stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF @@VERDICT@@.
+stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +449,7 @@ stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF @@VER
      - ``misti_fec_eco``
      - limit or goal
    * - sign-off verdict
-     - SIGNOFF @@VERDICT@@ (hold in ``signoff/pending``)
+     - SIGNOFF OPEN (hold in ``signoff/pending``)
      - SIGNOFF PASS
    * - setup slack, slow corner
      - +21.0 ps (func and bist)
@@ -481,7 +482,7 @@ stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF @@VER
      - 6,228, 227, 197, 0; 7,962
      - at most 6,228, 227, 330, 0; 9,368
    * - DRC and LVS; view checks
-     - clean; @@VIEWS12@@
+     - clean; 21 of 21 checks pass
      - clean; all pass
 
 What stays open in release 1.2 is listed in the README under Release 1.2, and the run record is

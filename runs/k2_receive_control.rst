@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Release 1.2: receive-control repair as ECO
-=========================================
+==========================================
 
 Release 1.2 mends three faults of the receive side's replay requests and rollback marks in
 releases 1.0 and 1.1, and moves the bench's full-load window to a phase in which the
@@ -186,9 +186,16 @@ the flow's clock rules, and then a new sign-off; it did not fit in this run. The
 Own checks and views on the 1.2 database (same run): SLVT 4.28%, gating 93.17%, SRAM enables
 pass, idle 17.4% and partial 38.4% of full load (6.119, 13.513 and 35.221 mW standard-cell
 power), four-state pass, 9 chains of 9,181 flops shift 2,332 cycles without a miss (170 flops
-outside the chains: the 166 new ones and the four synchronizer flops), views @@VIEWS12@@.
+outside the chains: the 166 new ones and the four synchronizer flops), views 21 of 21 checks pass, drop maps ``doc/images/k2_rcc_signoff1_eco_VDD_drop.png`` and
+``doc/images/k2_rcc_signoff1_eco_VSS_drop.png``.
 Full-load standard-cell power fell from 36.262 mW (release 1.1, the window half without replay)
 to 35.221 mW, and the idle and partial ratios rose from 16.9% and 37.2% to 17.4% and 38.4%.
 The drop at 1.25 times full load stays under its limit (VDD 2.31%).
 
-@@OPENRUN@@
+The sign-off was run again with the miss in ``signoff/pending`` (``signoff run
+signoff/misti_fec_eco.toml --record -j 8``, its own output folder, the same build)::
+
+    SIGNOFF OPEN misti_fec_eco (not signed off): 28 passed; open: slack; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+It wrote the same figures to ``runs/signoff.csv``.

@@ -22,18 +22,18 @@ the M8 and M9 supply mesh drawn as outlines over the signal routing.
 **Status: release 1.2 is not signed off; release 1.1 (commit `d3cfe0f`) is the last signed-off
 release.** In run `k2-rcc-signoff1` every check of `misti_fec_eco` passes except one hold path
 at the fast corner, -10.85 ps on a scan wire whose capture clock leaf the ECO route made slower.
-It stands in `signoff/pending`, and the sign-off verdict is @@VERDICT@@. Level `misti_fec`
+It stands in `signoff/pending`, and the sign-off verdict is OPEN. Level `misti_fec`
 (release 1.0) was rebuilt and signed off again in the same run (SIGNOFF PASS).
 
 | release | what it is | signed off by |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern (level `misti_fec`) | clean-checkout `make signoff` of `e64798f` (run `k2-signoff5`) and the release run at `4c41cc2` (run `k2-release1`): SIGNOFF PASS with the release bars; signed off again in `k2-signoff7` and `k2-rcc-signoff1` |
 | 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/read_check_*.patch`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | clean-checkout `make -j 2 signoff` of `d3cfe0f` with `--record` (run `k2-signoff7`) and the `--release` runs on that build (run `k2-release2`): SIGNOFF PASS with the release bars. Built at commit `d3cfe0f` |
-| 1.2 | release 1.1 with the receive-control repair (`eco/receive_control_*.patch`), the same level `misti_fec_eco` | not signed off: SIGNOFF @@VERDICT@@ in run `k2-rcc-signoff1`, hold -10.85 ps at one scan endpoint in `signoff/pending` |
+| 1.2 | release 1.1 with the receive-control repair (`eco/receive_control_*.patch`), the same level `misti_fec_eco` | not signed off: SIGNOFF OPEN in run `k2-rcc-signoff1`, hold -10.85 ps at one scan endpoint in `signoff/pending` |
 
 ## Targets of release 1.2
 
-Both levels are from run `k2-rcc-signoff1` (flow inputs of commit `9d0d38a`, working tree, build folder emptied
+Both levels are from run `k2-rcc-signoff1` (flow inputs of commit `9d0d38a`, working tree, with the build folder empty
 at the start of the session): `make signoff-1.0` and `make signoff-1.2` with `--record`, and a
 second sign-off of `misti_fec_eco` with the hold miss in `signoff/pending`. The 1.0 figures equal
 those of `k2-signoff5` and `k2-signoff7`. The power ratios, SLVT share, gating, SRAM enables,
@@ -63,7 +63,7 @@ own-checks-eco`) in the same run. Release 1.1's figures are in `doc/release.rst`
 | scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss; the 166 new flops are outside the chains | 9 chains, 9,181 flops, 2,332 cycles without a miss |
 | four-state reset | no control output unknown after reset | pass | pass |
 | DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC clean, LVS clean | DRC clean, LVS clean |
-| hand-off views | each checked against its database or constraints | @@VIEWS12@@ | 21 of 21 checks pass |
+| hand-off views | each checked against its database or constraints | 21 of 21 checks pass | 21 of 21 checks pass |
 
 Full load is the window of the workload run in which both directions are saturated with two
 symbol errors in every codeword and the transmitter replays. In release 1.2 the window holds
@@ -102,8 +102,13 @@ again from the signed-off 1.0 database.
 | logic patch, placement with spares, repair | 5,345 cells added by the logic stage, 227 gates swept, 166 new registers; 6,228 cells added in all, 163 resized, 0 moved; setup +20.68 ps and hold +7.35 ps on placement estimates | `k2-rcc-logic1`, `k2-rcc-repair1` |
 | route and post-route stage | one attempt, zero markers, 3,383 s of detailed routing; post-route swaps took setup from -77.0 to +21.0 ps; hold -10.85 ps at the fast corner on the scan wire `share_q[138]` to `share_q[96]`, whose capture leaf buffer went from 20.2 to 57.7 ps when the route took up and rerouted its net | `k2-rcc-signoff1`, `9d0d38a` |
 | sign-off of `misti_fec_eco` with `--record` | SIGNOFF FAIL on slack alone (3 items, the one path in func, shift and bist); 28 checks pass, goals 8 of 8 (6,228 added, 227 removed, 197 resized, 0 moved, 7,962 nets rerouted); power 83.5 mW, drop VDD 2.31% and VSS 1.56% | `k2-rcc-signoff1` |
-| own checks and views | SLVT 4.28%, gating 93.17%, idle 17.4% and partial 38.4% of full load, SRAM enables, four-state and scan pass; views @@VIEWS12@@ | `k2-rcc-signoff1` |
-| sign-off with the miss in `signoff/pending` | SIGNOFF @@VERDICT@@ | `k2-rcc-signoff1` |
+| own checks and views | SLVT 4.28%, gating 93.17%, idle 17.4% and partial 38.4% of full load, SRAM enables, four-state and scan pass; views 21 of 21 checks pass | `k2-rcc-signoff1` |
+| sign-off with the miss in `signoff/pending` | SIGNOFF OPEN | `k2-rcc-signoff1` |
+
+![Spare cells and patch](doc/images/k2_rcc_signoff1_spares.png)
+
+Spare cells (red) and the cells of the patch (blue) on the placed release 1.2 ECO of run
+`k2-rcc-signoff1`, drawn by `eco/spares_image.tcl` (`make eco-spares-image`).
 
 Records: `runs/k2_receive_control.rst`. What stays open or weak in 1.2:
 
