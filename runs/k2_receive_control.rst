@@ -199,3 +199,10 @@ signoff/misti_fec_eco.toml --record -j 8``, its own output folder, the same buil
     rebuilt, levels, faults, record
 
 It wrote the same figures to ``runs/signoff.csv``.
+
+Landing checks
+==============
+
+``.ci/run`` on a clean clone of commit ``00037ed`` with an empty HOME passed in 1,022 s (the
+bench, coverage and mutants of both levels, the flow through global placement, the early
+sign-off and the floorplan check). ``signoff lock`` passes in the working tree.
