@@ -24,13 +24,13 @@ name = "fakeregfile_64x64"
 model = ["$source/tb/models/fakeregfile_64x64.sv"]
 
 # The ECO's own targets, set from the repaired release 1.2 patch before its route and sign-off
-# (eco/compare.py on 5_eco_repair.odb against the routed 1.0 database, run k2-rcc-repair1). They
+# (eco/compare.py on 5_eco_repair.odb against the routed 1.0 database, run k2-rcc-repair2). They
 # are not widened after a run.
 # Cells added: the logic patch, its buffers and hold buffers, the clock buffers of the new
 # registers' leaves, the spares and their tie cells; the route and the post-route stage add none.
 [[goal]]
 figure = "cells_added"
-max = 6228
+max = 6221
 
 # Cells removed: the gates of the 1.0 netlist that the patch leaves without a load, and no other.
 [[goal]]
@@ -50,9 +50,9 @@ max = 0
 figure = "cells_resized"
 max = 330
 
-# Nets rerouted: the patch's 5,544 new nets and the 1.0 nets that the router takes up. Release
+# Nets rerouted: the patch's 5,537 new nets and the 1.0 nets that the router takes up. Release
 # 1.1's goal allowed 3,824 of those over its 6,227 new nets (10,051, from the sign-off of
-# k2-rc-route6), and 1.2 keeps that allowance: 5,544 + 3,824.
+# k2-rc-route6), and 1.2 keeps that allowance: 5,537 + 3,824.
 [[goal]]
 figure = "nets_rerouted"
-max = 9368
+max = 9361
