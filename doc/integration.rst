@@ -18,9 +18,8 @@ hands over; where its figures differ they are named with it.
 
 Release 1.2 is the newest build: the same block with a read check of every delivered flit and
 spare cells (release 1.1) and a repair of the receive side's replay requests (release 1.2),
-both added as a functional ECO on the release 1.0 database (level ``misti_fec_eco``). It is not
-signed off, because one hold path misses at the fast corner (see `Release 1.2`_), so release 1.1
-stays the signed-off release. The ECO
+both added as a functional ECO on the release 1.0 database (level ``misti_fec_eco``), and the
+signed-off release to integrate (run ``k2-rcc-signoff2``). The ECO
 moves no cell and keeps the outline, pins, supply grid and clock tree, so the sections on
 outline, pins, supply, clocks, budgets, BIST and scan hold for every release. `Release 1.1`_
 gives the new registers, the spare cells and the figures of release 1.1, and `Release 1.2`_
@@ -672,13 +671,11 @@ The bench's full-load window now covers only cycles in which the transmitter rep
 release 1.0 bench opens it 3,000 cycles before the replay starts), so the power figures of
 release 1.2 are not measured on the same window as those of earlier releases.
 
-The database of run ``k2-rcc-signoff1`` passes every sign-off check but one: a scan wire from
-``u_rx_path.u_correct.share_q[138]`` to ``share_q[96]`` misses hold by 10.85 ps at the fast
-corner, because the ECO route made the capture register's clock leaf 37 ps slower. The miss
-stands in the project's pending list until an ECO route that keeps the clock leaves' wires is
-signed off.
+The new registers of both releases hang on copies of 1.0 leaf buffers, fed at the depth of
+their 1.0 leaves; where one 1.0 feed would take more than two such copies, they hang on copies
+of the feed's buffer instead, so that the 1.0 feed keeps its loads.
 
-.. list-table:: Figures of release 1.2 that differ from release 1.1 (run ``k2-rcc-signoff1``)
+.. list-table:: Figures of release 1.2 that differ from release 1.1 (run ``k2-rcc-signoff2``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -686,28 +683,28 @@ signed off.
      - release 1.2
      - release 1.1
    * - setup slack, slow corner, func and bist
-     - +21.0 ps
+     - +23.2 ps
      - +20.2 ps
    * - hold slack, fast corner
-     - -10.85 ps (one scan endpoint)
+     - +4.0 ps
      - +4.0 ps
    * - port registers from their mean clock arrival
-     - within 29.3 ps
+     - within 30.1 ps
      - within 30.1 ps
    * - power at full load, cells and macros (macros from typical Liberty)
      - 83.5 mW
      - 84.5 mW
    * - standard-cell power at idle, partial and full load
-     - 6.119, 13.513 and 35.221 mW (17.4% and 38.4%)
+     - 6.117, 13.506 and 35.201 mW (17.4% and 38.4%)
      - 6.117, 13.495 and 36.262 mW (16.9% and 37.2%)
    * - static drop VDD and VSS at full load
      - 2.31% and 1.56%
      - 2.31% and 1.67%
    * - cells in the final database without fill; cell area
-     - 76,138; 11,906 um2
+     - 76,131; 11,904 um2
      - 75,966; 11,880 um2
    * - SLVT share; flops behind a clock gate
-     - 4.28%; 93.17%
+     - 4.37%; 93.17%
      - 4.52%; 93.19%
    * - flops outside the scan chains
      - 170 (the 166 new ones among them) and 76 spare flops

@@ -2,10 +2,10 @@
 Misti-FEC releases
 ==================
 
-Releases 1.0 and 1.1 are signed off. Release 1.1 is the receive-buffer read check and spare
-cells, built as a functional ECO on the routed release 1.0 database, with its own level
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.1 is the receive-buffer read check and
+spare cells, built as a functional ECO on the routed release 1.0 database, with its own level
 ``misti_fec_eco``. Release 1.2 (the last section) adds a repair of the receive side's replay
-requests to the same ECO and is not signed off: one hold path misses at the fast corner. The
+requests to the same ECO. The
 first sections describe release 1.0, which the later releases keep except where their sections
 say otherwise.
 
@@ -435,11 +435,13 @@ release 1.1, and ``make signoff-1.2`` builds the ECO again from the signed-off 1
 with both and judges it with ``signoff/misti_fec_eco.toml``. The bench's full-load window now
 holds only cycles in which the transmitter replays.
 
-Release 1.2 is not signed off. Run ``k2-rcc-signoff1`` (flow inputs of commit ``9d0d38a``, in
-the working tree with a build folder emptied at the start) gave SIGNOFF PASS for ``misti_fec``
-and, for ``misti_fec_eco``, every check but one hold path: -10.85 ps at the fast corner in func,
-shift and bist, a scan wire whose capture clock leaf the ECO route made 37 ps slower. The miss
-stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF OPEN.
+Release 1.2 is signed off. Run ``k2-rcc-signoff2`` (flow inputs of commit ``9068397``, in the
+working tree, on the build of ``k2-rcc-signoff1``) built the ECO again with the clock leaves of
+the new registers gathered by feed, and gave SIGNOFF PASS for ``misti_fec_eco`` with
+``--record``; the ``--release`` runs of both levels on that build gave SIGNOFF PASS with the
+release bars (run ``k2-rcc-release1``). ``misti_fec`` was signed off in ``k2-rcc-signoff1``. That
+run had missed hold by 10.85 ps at one scan endpoint of ``misti_fec_eco``, because one 1.0 clock
+feed had taken eight copies of leaf buffers (``runs/k2_receive_control.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -449,16 +451,16 @@ stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF OPEN.
      - ``misti_fec_eco``
      - limit or goal
    * - sign-off verdict
-     - SIGNOFF OPEN (hold in ``signoff/pending``)
+     - SIGNOFF PASS, with the release bars
      - SIGNOFF PASS
    * - setup slack, slow corner
-     - +21.0 ps (func and bist)
+     - +23.2 ps (func and bist)
      - +10 ps in func and bist
    * - hold slack, fast corner, 8 ps uncertainty
-     - -10.85 ps, one endpoint in func, shift and bist
+     - +4.0 ps (func and shift), +5.2 ps (bist)
      - positive
    * - clock pins at TT; port registers from the mean arrival
-     - 43.4 ps; 29.3 ps
+     - 43.3 ps; 30.1 ps
      - 60 ps; 50 ps
    * - static drop VDD and VSS
      - 2.31% and 1.56%
@@ -470,7 +472,7 @@ stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF OPEN.
      - 17.4% and 38.4%
      - 18% and 45%
    * - clock gating; SLVT share
-     - 93.17%; 4.28%
+     - 93.17%; 4.37%
      - at least 90%; at most 32%
    * - receive latency; cycles per flit with two errors per codeword
      - 10; 8.00
@@ -479,13 +481,13 @@ stands in ``signoff/pending``, and the sign-off with it there gave SIGNOFF OPEN.
      - 100% of lines, 99.84% of branches; 27 of 30 and 20 of 20
      - at least 1.0's (100%, 99.8%)
    * - cells added, removed, resized, moved; nets rerouted
-     - 6,228, 227, 197, 0; 7,962
-     - at most 6,228, 227, 330, 0; 9,368
+     - 6,221, 227, 191, 0; 7,962
+     - at most 6,221, 227, 330, 0; 9,361
    * - DRC and LVS; view checks
      - clean; 21 of 21 checks pass
      - clean; all pass
 
 What stays open in release 1.2 is listed in the README under Release 1.2, and the run record is
-``runs/k2_receive_control.rst``. Release 1.1 stays the release to integrate until 1.2 is signed
-off; it has the receive-control faults described above.
+``runs/k2_receive_control.rst``. Release 1.2 replaces release 1.1 for integration; 1.1 has the
+receive-control faults described above.
 

@@ -173,15 +173,17 @@ in the 1.0 database. Timed the same way on both databases (fast corner, propagat
     clkbuf_leaf_2__059784_ (capture)      20.21 ps       57.66 ps
     slack                                +19.59 ps      -10.85 ps
 
-Both leaf nets are among the 6,897 nets that the patch changes (``eco_route_nets.txt``), so the
-ECO route took up their wires and routed them again with the signal nets, and the capture leaf
-came out with a buffer delay almost three times that of the 1.0 tree. The pin count of each leaf
-is the same in both databases (25). The post-route stage swaps only data gates, and the path has
+The figure on each buffer includes the wire delay of the net ahead of it. ``report_dcalc`` and
+``report_net`` on both databases (flow extraction, fast corner) place the delay on that net,
+``clknet_1_0__leaf__059784_``, not on the leaf: the capture leaf net has the same 25 pins and
+4.2 against 3.7 fF of wire, and its buffer's own arc takes 23 ps. The ECO gave each 1.0 leaf
+that lost new registers copies of its own buffer on the leaf's feed, and this feed went from 7
+to 15 loads (eight ``clkbuf_eco`` buffers), out to 32 um past its 1.0 loads. Routed again, it
+brought the input slew at ``clkbuf_leaf_2__059784_/A`` from 17 to 102 ps, and the leaf's
+registers were clocked 42 ps late. The post-route stage swaps only data gates, and the path has
 none. Trials on the database (``replace_cell``, not committed): the launch register at the
 regular threshold gives -0.70 ps, and a faster flavour of the capture register raises its hold
-time. The fix is a route that keeps the wires of the clock leaves, or routes a changed leaf by
-the flow's clock rules, and then a new sign-off; it did not fit in this run. The miss stands in
-``signoff/pending`` with that cause, and release 1.2 is not signed off.
+time. The miss stands in ``signoff/pending``, and release 1.2 is not signed off by this run.
 
 Own checks and views on the 1.2 database (same run): SLVT 4.28%, gating 93.17%, SRAM enables
 pass, idle 17.4% and partial 38.4% of full load (6.119, 13.513 and 35.221 mW standard-cell
@@ -199,6 +201,83 @@ signoff/misti_fec_eco.toml --record -j 8``, its own output folder, the same buil
     rebuilt, levels, faults, record
 
 It wrote the same figures to ``runs/signoff.csv``.
+
+Clock feeds of the new registers
+================================
+
+``eco/clock_leaves.tcl`` (commit ``9068397``) now gathers the registers that leave their 1.0
+leaves by the net that feeds the leaf buffers, groups them once (at most 12 a group, 30 um of
+half-perimeter), and hangs a feed's copies on copies of the feed's own buffer when the feed
+would take more than two. Such a copy is fed by the input net of the feed's buffer, and only
+where a clock buffer drives that net: a clock gate's output would slow its whole subtree with
+the copy's load, as the ICGx1 above ``clknet_0__059806_`` would. The new registers stay at the
+depth of their 1.0 leaves, and a 1.0 feed keeps its 1.0 loads.
+
+Run ``k2-rcc-repair2``: ``make eco-repair`` on the same 1.0 database::
+
+    ECO clock: 64 new registers on 8 copies of BUFx12f_ASAP7_75t_L on clknet_0__059806_
+    ECO clock: 36 new registers on 4 copies of BUFx6f_ASAP7_75t_L under 1 copies of clkbuf_1_0__f__059784_ on clknet_0__059784_
+    ECO clock: 1 new registers on 1 copies of BUFx6f_ASAP7_75t_L on clknet_1_0_0_link_clk_regs
+    ECO clock: 2 new registers on 1 copies of BUFx6f_ASAP7_75t_L on delaynet_45_link_clk
+    ECO clock: 29 new registers on 4 copies of BUFx6f_ASAP7_75t_L under 1 copies of clkbuf_1_1__f__059784_ on clknet_0__059784_
+    ECO clock: 18 copies of 1.0 leaves, 2 copies of their feeds, 5 buffers under new clock gates
+
+against 27 leaf copies in ``k2-rcc-repair1``. Repair as before: 162 cells of the routed block
+resized, 21 hold buffers, setup +20.68 ps and hold +7.35 ps on placement estimates.
+``eco/compare.py``: 6,221 cells added, 227 removed, 163 resized, 0 moved, 5,537 new nets, and
+the goals (cells added at most 6,221, nets rerouted at most 9,361) and the frozen table (268 new
+clocked cells, 25 of them clock buffers) were set from it before the route.
+
+Run ``k2-rcc-signoff2``: ``make eco-read-check`` after ``k2-rcc-repair2``, then ``make
+signoff-1.2 SIGNOFF_ARGS="--record -j 8"`` (flow inputs of commit ``9068397``). The route took
+one attempt (the seeded pin again), 6,933 nets with wires of 1,396 taken up, zero markers,
+3,352 s of detailed routing. The post-route stage::
+
+    ECO post-route: before    worst setup -92.49 ps, hold +4.04 ps
+    ECO post-route: setup round 1, 327 gates to the super-low threshold
+    ECO post-route: hold round 1, 2 gates one threshold slower
+    ECO post-route: slew round 1, 1 drivers to the super-low threshold
+    ECO post-route: after     worst setup +23.19 ps, hold +4.04 ps
+
+The path of the miss, timed as before on the flow's extraction (fast corner)::
+
+                                        1.0 database   k2-rcc-signoff1   k2-rcc-signoff2
+    clkbuf_leaf_4__059784_ (launch)       16.45 ps        19.11 ps          16.65 ps
+    clkbuf_leaf_2__059784_ (capture)      20.21 ps        57.66 ps          20.54 ps
+    slack                                +19.59 ps       -10.85 ps         +23.37 ps
+
+The sign-off in the target passed every check but slack, which failed only on the pending row:
+``nothing fails under the pending row misti_fec_eco:slack:hold/*/FF: remove the row``. The own
+checks, views and drop maps of the target passed: SLVT 4.37%, gating 93.17%, SRAM enables,
+idle 17.4% and partial 38.4% of full load (6.117, 13.506 and 35.201 mW standard-cell power),
+four-state, 9 chains of 9,181 flops shifted 2,332 cycles without a miss, views 21 of 21 checks.
+With the row removed, ``signoff run signoff/misti_fec_eco.toml --record -j 8`` (its own output
+folder)::
+
+    PASS  slack        63 of 63 items passed
+    PASS  goals        8 of 8 (cells added 6,221 of 6,221, removed 227 of 227, resized 191 of 330,
+                       moved 0, nets rerouted 7,962 of 9,361)
+    PASS  ir           VDD 2.306 %, VSS 1.555 % (at most 2.4)
+    PASS  power        83.48 mW, activity from 1,345 to 7,345 ns
+    SIGNOFF PASS misti_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +23.2 ps at SS in func and bist; hold +4.04 ps at FF in func and shift (+5.22 in bist),
+whose worst path is the 1.0 one from ``u_tx_path.beat_q[216]`` to a replay macro's ``wd_in[24]``.
+Drop maps from this run: ``doc/images/k2_rcc_signoff2_eco_VDD_drop.png`` and
+``doc/images/k2_rcc_signoff2_eco_VSS_drop.png``; the routed picture
+``doc/images/k2_rcc_signoff2_eco_routed.png`` (``make eco-image``).
+
+Release runs
+============
+
+Run ``k2-rcc-release1``: ``signoff run signoff/misti_fec_eco.toml --release -j 7`` and
+``signoff run signoff/misti_fec.toml --release -j 7`` side by side on the build of
+``k2-rcc-signoff2``, each with its own output folder::
+
+    SIGNOFF PASS misti_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS misti_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed 19 of 19 figures on each level against ``runs/signoff.csv``.
 
 Landing checks
 ==============

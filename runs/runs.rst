@@ -721,11 +721,41 @@ before routing have no DRC count, and runs before the clock tree have ideal cloc
      - k2_receive_control.rst
    * - k2-rcc-signoff1
      - 9d0d38a
-     - ECO route (one attempt, 0 markers), post-route stage, both sign-offs with ``--record``: ``misti_fec`` SIGNOFF PASS; ``misti_fec_eco`` fails hold at one scan endpoint (capture clock leaf rerouted), SIGNOFF OPEN with the row in ``signoff/pending``
+     - ECO route (one attempt, 0 markers), post-route stage, both sign-offs with ``--record``: ``misti_fec`` SIGNOFF PASS; ``misti_fec_eco`` fails hold at one scan endpoint (the capture leaf's feed net took eight leaf copies), SIGNOFF OPEN with the row in ``signoff/pending``
      - +21.0 (1.2); +14.3 (1.0)
      - 0
      - -10.85 (1.2); +4.0 (1.0)
      - n/a
      - 0 (DRC check passes)
      - 11,906 cell area (1.2); 11,005 (1.0)
+     - k2_receive_control.rst
+   * - k2-rcc-repair2
+     - 9068397
+     - repair again with new registers gathered by clock feed and feed buffers copied: 18 leaf copies, 2 feed copies; 6,221 added, 227 removed, 163 resized, 0 moved
+     - +20.68 (placement estimate)
+     - n/a
+     - +7.35
+     - n/a
+     - n/a
+     - n/a
+     - k2_receive_control.rst
+   * - k2-rcc-signoff2
+     - 9068397
+     - ECO route after k2-rcc-repair2 (one attempt, 0 markers), post-route stage, ``make signoff-1.2`` with ``--record`` (slack fails only on the emptied pending row), then ``signoff run --record`` with the row removed: SIGNOFF PASS for ``misti_fec_eco`` (29 checks); own checks, views and drop maps pass
+     - +23.2
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,904 cell area
+     - k2_receive_control.rst
+   * - k2-rcc-release1
+     - 9068397
+     - ``signoff run --release -j 7`` of ``misti_fec_eco`` and ``misti_fec`` side by side on the build of k2-rcc-signoff2 (own output folders): SIGNOFF PASS for ``misti_fec_eco`` (30 checks) and ``misti_fec`` (29 checks), record 19 of 19 each
+     - +23.2 (1.2); +14.3 (1.0)
+     - 0
+     - +4.0
+     - n/a
+     - 0 (DRC check passes)
+     - 11,904 cell area (1.2); 11,005 (1.0)
      - k2_receive_control.rst

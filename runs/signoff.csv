@@ -20,16 +20,16 @@ misti_fec_eco,bench_flit_cycles,8
 misti_fec_eco,bench_full_load_end_ns,7345
 misti_fec_eco,bench_full_load_start_ns,1345
 misti_fec_eco,bench_rx_latency_cycles,10
-misti_fec_eco,cell_area_um2,11905.6
+misti_fec_eco,cell_area_um2,11904.4
 misti_fec_eco,core_area_um2,33126.1
 misti_fec_eco,die_area_um2,34739.4
 misti_fec_eco,excepted_endpoints,2034
 misti_fec_eco,exceptions,14
-misti_fec_eco,hold_slack_ns,-0.010849
+misti_fec_eco,hold_slack_ns,0.004038
 misti_fec_eco,max_delays_ns,11
 misti_fec_eco,period_ns,1
-misti_fec_eco,power_mw,83.5127
-misti_fec_eco,setup_slack_ns,0.020966
+misti_fec_eco,power_mw,83.4841
+misti_fec_eco,setup_slack_ns,0.023194
 misti_fec_eco,synth_cells,69511
 misti_fec_eco,timed_endpoints,60253
-misti_fec_eco,wire_length_um,626561
+misti_fec_eco,wire_length_um,626260

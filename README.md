@@ -12,52 +12,53 @@ changes, as a functional ECO on the routed 1.0 database (level `misti_fec_eco`).
 repairs the receive side's replay requests and rollback marks in the same ECO, which is built
 again from the 1.0 database with both changes.
 
-![Routed misti_fec_eco](doc/images/k2_rcc_signoff1_eco_routed.png)
+![Routed misti_fec_eco](doc/images/k2_rcc_signoff2_eco_routed.png)
 
-The routed release 1.2 database of run `k2-rcc-signoff1` (flow inputs of commit `9d0d38a`), M2 to M9 drawn from
+The routed release 1.2 database of run `k2-rcc-signoff2` (flow inputs of commit `9068397`), M2 to M9 drawn from
 its GDS by `scripts/routed_image.py` (`make eco-image`): replay macros in the north-west and
 receive macros in the north-east (the dark areas, since the macro models have no layout), with
 the M8 and M9 supply mesh drawn as outlines over the signal routing.
 
-**Status: release 1.2 is not signed off; release 1.1 (commit `d3cfe0f`) is the last signed-off
-release.** In run `k2-rcc-signoff1` every check of `misti_fec_eco` passes except one hold path
-at the fast corner, -10.85 ps on a scan wire whose capture clock leaf the ECO route made slower.
-It stands in `signoff/pending`, and the sign-off verdict is OPEN. Level `misti_fec`
-(release 1.0) was rebuilt and signed off again in the same run (SIGNOFF PASS).
+**Status: release 1.2 is signed off.** Run `k2-rcc-signoff2` (flow inputs of commit `9068397`)
+gave SIGNOFF PASS for `misti_fec_eco` with `--record`, and the `--release` runs of both levels on
+that build gave SIGNOFF PASS with the release bars (run `k2-rcc-release1`). Level `misti_fec`
+(release 1.0) was rebuilt and signed off again in run `k2-rcc-signoff1` (SIGNOFF PASS).
 
 | release | what it is | signed off by |
 |---|---|---|
 | 1.0 | the block as specified, verdict of read flits from the arrival CRC and the error pattern (level `misti_fec`) | clean-checkout `make signoff` of `e64798f` (run `k2-signoff5`) and the release run at `4c41cc2` (run `k2-release1`): SIGNOFF PASS with the release bars; signed off again in `k2-signoff7` and `k2-rcc-signoff1` |
 | 1.1 | receive-buffer read check and spare cells, a functional ECO on the 1.0 database (`eco/read_check_*.patch`, `signoff/misti_fec_eco.toml`, level `misti_fec_eco`) | clean-checkout `make -j 2 signoff` of `d3cfe0f` with `--record` (run `k2-signoff7`) and the `--release` runs on that build (run `k2-release2`): SIGNOFF PASS with the release bars. Built at commit `d3cfe0f` |
-| 1.2 | release 1.1 with the receive-control repair (`eco/receive_control_*.patch`), the same level `misti_fec_eco` | not signed off: SIGNOFF OPEN in run `k2-rcc-signoff1`, hold -10.85 ps at one scan endpoint in `signoff/pending` |
+| 1.2 | release 1.1 with the receive-control repair (`eco/receive_control_*.patch`), the same level `misti_fec_eco` | `make signoff-1.2` of `9068397` and a second sign-off with the pending list emptied, with `--record` (run `k2-rcc-signoff2`), and the `--release` runs of both levels on that build (run `k2-rcc-release1`): SIGNOFF PASS with the release bars |
 
 ## Targets of release 1.2
 
-Both levels are from run `k2-rcc-signoff1` (flow inputs of commit `9d0d38a`, working tree, with the build folder empty
-at the start of the session): `make signoff-1.0` and `make signoff-1.2` with `--record`, and a
-second sign-off of `misti_fec_eco` with the hold miss in `signoff/pending`. The 1.0 figures equal
-those of `k2-signoff5` and `k2-signoff7`. The power ratios, SLVT share, gating, SRAM enables,
-scan and four-state rows are the project's own checks (`make own-checks`, `make
-own-checks-eco`) in the same run. Release 1.1's figures are in `doc/release.rst`.
+The 1.2 column is from run `k2-rcc-signoff2` (flow inputs of commit `9068397`, working tree, on
+the build of `k2-rcc-signoff1` with the ECO repaired and routed again): `make signoff-1.2` with
+`--record`, then `signoff run signoff/misti_fec_eco.toml --record` with the pending list emptied.
+The 1.0 column is from run `k2-rcc-signoff1` (`make signoff-1.0` with `--record` on a build
+folder emptied at the start), and equals `k2-signoff5` and `k2-signoff7`. The power ratios,
+SLVT share, gating, SRAM enables, scan and four-state rows are the project's own checks (`make
+own-checks`, `make own-checks-eco`) in the same runs. Release 1.1's figures are in
+`doc/release.rst`.
 
 | target | limit | 1.2 (`misti_fec_eco`) | 1.0 (`misti_fec`) |
 |---|---|---|---|
-| link clock | 1.0 GHz at SS in all modes, slow and fast corners; the ECO keeps setup at least +10 ps at SS in func and bist and hold positive at FF | setup +21.0 ps (SS, func and bist); **hold -10.85 ps at FF in func, shift and bist, one scan endpoint (open, see Release 1.2)**; +18.3 ps at SS, +2.2 ps at TT | setup +14.3 ps, hold +4.0 ps |
+| link clock | 1.0 GHz at SS in all modes, slow and fast corners; the ECO keeps setup at least +10 ps at SS in func and bist and hold positive at FF | setup +23.2 ps (SS, func and bist); hold +4.0 ps at FF (func and shift; +5.2 ps in bist), +20.9 ps at SS, +13.2 ps at TT | setup +14.3 ps, hold +4.0 ps |
 | slew and capacitance | Liberty limits | met at every corner | met at every corner |
-| clock-pin slew | at most 60 ps at TT | 43.4 ps | 43.1 ps |
-| port registers | within 50 ps of the mean arrival | 29.3 ps | 32.0 ps |
+| clock-pin slew | at most 60 ps at TT | 43.3 ps | 43.1 ps |
+| port registers | within 50 ps of the mean arrival | 30.1 ps | 32.0 ps |
 | receive latency | at most 11 cycles | 10 cycles | 10 cycles |
 | throughput | one flit per 8 cycles each way, two errors per codeword | 8.00 cycles per flit | 8.00 cycles per flit |
 | bench | every run passes on RTL and both netlists; coverage at least 1.0's | 12 runs (16 items) pass, the new request and duplicate cases among them; 100% of lines, 99.84% of branches; mutants 27 of 30 and 20 of 20 | 12 runs pass; 100% of lines, 99.84% of branches; mutants 27 of 30 and 19 of 20 |
 | equivalence | final netlist equal to the synthesis netlist and to the RTL | equiv and rtl pass (rtl: 711 record-term points on random runs) | equiv and rtl pass (662 points on random runs) |
-| cells | ceiling 120,000 | 69,511 in the patched netlist, 76,138 in the final database without fill | 64,408 synthesized, 70,137 placed without fill |
+| cells | ceiling 120,000 | 69,511 in the patched netlist, 76,131 in the final database without fill | 64,408 synthesized, 70,137 placed without fill |
 | die | at most 34,740 um2 | 219.56 x 158.22 um, 34,739 um2 (kept) | 219.56 x 158.22 um, 34,739 um2 |
-| ECO changes | goals of the ECO, set from the repaired patch before the route: cells added at most 6,228, removed at most 227, resized at most 330, moved 0, nets rerouted at most 9,368; pins, outline and 1.0 clock tree kept | 6,228 added, 227 removed, 197 resized, 0 moved, 7,962 nets rerouted (new nets included); frozen 7 of 7 | n/a |
+| ECO changes | goals of the ECO, set from the repaired patch before the route: cells added at most 6,221, removed at most 227, resized at most 330, moved 0, nets rerouted at most 9,361; pins, outline and 1.0 clock tree kept | 6,221 added, 227 removed, 191 resized, 0 moved, 7,962 nets rerouted (new nets included); frozen 7 of 7 | n/a |
 | spare cells | about 1% of the cells, inputs tied | 684 spares in 76 groups with 76 tie cells | none |
-| SLVT share | at most 32% of instances | 4.28% | 3.77% |
+| SLVT share | at most 32% of instances | 4.37% | 3.77% |
 | clock gating | at least 90% of flops | 93.17% | 93.87% |
-| idle power | at most 18% of full load | 17.4% (6.119 of 35.221 mW standard-cell power) | 16.9% (6.015 of 35.576 mW) |
-| partial-load power | at most 45% of full load | 38.4% (13.513 of 35.221 mW) | 36.7% (13.061 of 35.576 mW) |
+| idle power | at most 18% of full load | 17.4% (6.117 of 35.201 mW standard-cell power) | 16.9% (6.015 of 35.576 mW) |
+| partial-load power | at most 45% of full load | 38.4% (13.506 of 35.201 mW) | 36.7% (13.061 of 35.576 mW) |
 | SRAM enables | none at idle; at partial load only when writing or replaying | pass | pass |
 | static IR drop | 2.4% at full load (3% at 1.25 times) | VDD 2.31%, VSS 1.56% at 83.5 mW | VDD 2.16%, VSS 1.67% at 80.5 mW |
 | scan | every chain shifts | 9 chains, 9,181 flops, 2,332 cycles without a miss; the 166 new flops are outside the chains | 9 chains, 9,181 flops, 2,332 cycles without a miss |
@@ -100,10 +101,15 @@ again from the signed-off 1.0 database.
 | Murphi request configuration (`make eco-model`) | no error, 9,601,381 states in 199 s; fails on the 1.1 rule, its race, every failure asking, every drop asking and asking on duplicates | `k2-rcc-model1`, `a7ee5f5` |
 | review of the rule | five findings: two stated in the specification, two clarified, one open (a carried request cancelled by a newer acknowledge, below) | `690dbad` |
 | logic patch, placement with spares, repair | 5,345 cells added by the logic stage, 227 gates swept, 166 new registers; 6,228 cells added in all, 163 resized, 0 moved; setup +20.68 ps and hold +7.35 ps on placement estimates | `k2-rcc-logic1`, `k2-rcc-repair1` |
-| route and post-route stage | one attempt, zero markers, 3,383 s of detailed routing; post-route swaps took setup from -77.0 to +21.0 ps; hold -10.85 ps at the fast corner on the scan wire `share_q[138]` to `share_q[96]`, whose capture leaf buffer went from 20.2 to 57.7 ps when the route took up and rerouted its net | `k2-rcc-signoff1`, `9d0d38a` |
+| route and post-route stage | one attempt, zero markers, 3,383 s of detailed routing; post-route swaps took setup from -77.0 to +21.0 ps; hold -10.85 ps at the fast corner on the scan wire `share_q[138]` to `share_q[96]`: the feed of the capture leaf had taken eight copies of leaf buffers, out to 32 um past its 1.0 loads, and its routed wire brought the leaf buffer's input slew from 17 to 102 ps | `k2-rcc-signoff1`, `9d0d38a` |
 | sign-off of `misti_fec_eco` with `--record` | SIGNOFF FAIL on slack alone (3 items, the one path in func, shift and bist); 28 checks pass, goals 8 of 8 (6,228 added, 227 removed, 197 resized, 0 moved, 7,962 nets rerouted); power 83.5 mW, drop VDD 2.31% and VSS 1.56% | `k2-rcc-signoff1` |
 | own checks and views | SLVT 4.28%, gating 93.17%, idle 17.4% and partial 38.4% of full load, SRAM enables, four-state and scan pass; views 21 of 21 checks pass | `k2-rcc-signoff1` |
 | sign-off with the miss in `signoff/pending` | SIGNOFF OPEN | `k2-rcc-signoff1` |
+| clock leaves of the new registers gathered by feed; a feed that would take more than two copies keeps its 1.0 loads, and the copies hang on copies of the feed's buffer; repair again | 18 leaf copies and 2 feed copies (27 leaf copies before); 6,221 cells added, 163 resized, 0 moved; setup +20.68 ps and hold +7.35 ps on placement estimates; goals set from it | `k2-rcc-repair2`, `9068397` |
+| route and post-route stage | one attempt, zero markers, 3,352 s of detailed routing; post-route swaps took setup from -92.5 to +23.2 ps, hold +4.04 ps on the flow's extraction; the scan wire `share_q[138]` to `share_q[96]` has +23.4 ps (1.0: +19.6) and its capture leaf buffer 20.5 ps (1.0: 20.2) | `k2-rcc-signoff2`, `9068397` |
+| `make signoff-1.2` with `--record` | every check passes; slack fails only because nothing fails under the pending row, which is then removed; own checks pass (SLVT 4.37%, gating 93.17%, idle 17.4% and partial 38.4%, SRAM enables, four-state, scan), views 21 of 21 | `k2-rcc-signoff2` |
+| sign-off of `misti_fec_eco` with the pending list empty, `--record` | SIGNOFF PASS, 29 checks; setup +23.2 ps, hold +4.0 ps; goals 8 of 8 (6,221 added, 227 removed, 191 resized, 0 moved, 7,962 nets rerouted); power 83.5 mW, drop VDD 2.31% and VSS 1.56% | `k2-rcc-signoff2` |
+| `--release` runs of `misti_fec_eco` and `misti_fec` on that build | SIGNOFF PASS with the release bars, both levels | `k2-rcc-release1` |
 
 ![Spare cells and patch](doc/images/k2_rcc_signoff1_spares.png)
 
@@ -112,10 +118,9 @@ Spare cells (red) and the cells of the patch (blue) on the placed release 1.2 EC
 
 Records: `runs/k2_receive_control.rst`. What stays open or weak in 1.2:
 
-- Hold at the fast corner misses by 10.85 ps at one scan endpoint in func, shift and bist
-  (`signoff/pending`). Threshold swaps cannot close it (the launch register at the regular
-  threshold leaves -0.70 ps). The fix is an ECO route that keeps the wires of the clock leaves or
-  routes a changed leaf by the flow's clock rules, followed by a new sign-off.
+- The ECO route still takes up and reroutes the 1.0 leaf nets that only lost the new registers
+  hung on them by the logic stage, although their pins are those of 1.0 again; their timing is
+  judged by the sign-off, not kept by construction.
 - Inside an open episode a good null flit that the partner sent before it took the request
   counts as its answer, so on a partly loaded link each payload flit then on the wire can ask
   once more and restart the partner's replay from the same number (review finding Q2).
