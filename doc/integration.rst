@@ -656,9 +656,12 @@ as a functional ECO on the routed release 1.0 database: the patches of release 1
 repair are applied together, so the ECO database holds both. ID reads 32'h4D46_0102, and no
 other register or port changes. The changes that software or a partner port can see are:
 
-- A flit that fails, or a gap in the sequence, now always leads to a replay request, also when
-  an earlier request is still open. In releases 1.0 and 1.1 such a failure could wait for the
-  partner's replay timer, and with the timer at 0 it was never recovered.
+- A flit that fails, or a gap in the sequence, now asks for replay also while an earlier episode
+  is open, once the partner has answered the earlier request (Misti-FEC specification, Receive
+  side, speculation and commit). A failure before that answer, and a clean flit dropped for lack
+  of a slot while an episode is open, set no request of their own. In releases 1.0 and 1.1 a
+  failure in an open episode could wait for the partner's replay timer, and with the timer at 0
+  it was never recovered.
 - A request set in the cycle in which a header takes the flag is no longer lost.
 - A duplicate with symbol errors that arrives behind a rollback now counts in
   ``CNT_DUPLICATES``.

@@ -101,8 +101,10 @@ num2/det, and 1/Lambda1 = det/num1, so no inverse waits on another. The magnitud
 A + B/X with A = S1/Lambda1 and B = S2/Lambda1 + S1. A zero det with S1 and S2 nonzero and num1
 zero means one error at X = S2/S1, with A = S1^2/S2 and B = 0. The root search must find exactly
 as many positions in 0 to 63 as the degree of Lambda. Any other syndrome set, or num1 = 0 or
-num2 = 0 with two errors, is uncorrectable. A flit is bad when a codeword is uncorrectable or the
-CRC of the corrected bytes 0 to 231 differs from the corrected CRC field.
+num2 = 0 with two errors, is uncorrectable. The solve finds a zero det without the one-error form
+(all syndromes zero is clean), and num1 = 0; num2 = 0 with two errors is found by the root search,
+which expects two roots. A flit is bad when a codeword is uncorrectable or the CRC of the
+corrected bytes 0 to 231 differs from the corrected CRC field.
 
 Transmit pipeline
 =================

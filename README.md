@@ -257,10 +257,10 @@ supply fails it, then `signoff run --early` on the placed database, and
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off; release 1.2 is not, with one hold miss in
-`signoff/pending` (see Release 1.2). Releases 1.0 and 1.1 have the receive-control faults that
-1.2 mends. What stays open or weak in 1.0, and in the later releases where they keep the 1.0
-logic (the items of 1.2 are listed under Release 1.2, those of 1.1 in `doc/release.rst`):
+Releases 1.0, 1.1 and 1.2 are signed off, with nothing in `signoff/pending`. Releases 1.0 and
+1.1 have the receive-control faults that 1.2 mends. What stays open or weak in 1.0, and in the
+later releases where they keep the 1.0 logic (the items of 1.2 are listed under Release 1.2,
+those of 1.1 in `doc/release.rst`):
 
 - Hold at the fast corner is met with +4.0 ps in func and shift. The flow aims at 10 ps on its
   own estimate, and its ECO repairs to 3 ps on its own extraction, which differs from
